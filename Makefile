@@ -150,11 +150,13 @@ $(BUILD)/5_route.odb: $(STAMPS)/5_route.sha
 # the changed nets in another.
 REPAIR_VARS = $(ROUTE_VARS) CLOCK_BUFFERS CLOCK_LEAF_SLEW_PS PORT_REGISTER_OFFSET_PS \
               ROUTE_SETUP_MARGIN_PS ROUTE_HOLD_MARGIN_PS ROUTE_SLEW_MARGIN_PCT ROUTE_REPAIR_ROUNDS \
-              ROUND_SETUP_TARGET_PS ROUND_HOLD_TARGET_PS ROUND_CLOCK_SLEW_PS
+              ROUND_SETUP_TARGET_PS ROUND_HOLD_TARGET_PS ROUND_CLOCK_SLEW_PS \
+              SRAM_CLOCK_LEAD_PS SRAM_LEAD_TOLERANCE_PS ROUTE_DRT_PASSES ROUTE_DRT_CALLS ROUTE_RELEASE_UM ROUTE_ACCESS_REACH_UM
 export ROUTE_SLEW_MARGIN_PCT ROUND_SETUP_TARGET_PS ROUND_HOLD_TARGET_PS ROUND_CLOCK_SLEW_PS
+export SRAM_LEAD_TOLERANCE_PS ROUTE_DRT_PASSES ROUTE_DRT_CALLS ROUTE_RELEASE_UM ROUTE_ACCESS_REACH_UM
 
 $(STAMPS)/5_3_repair.sha: $(BUILD)/5_route.odb FORCE
-	@$(call stamp,$@,$< flow/repair_rounds.py flow/extract.tcl flow/route_repair.tcl $(SETUP_INPUTS),$(REPAIR_VARS))
+	@$(call stamp,$@,$< flow/repair_rounds.py flow/extract.tcl flow/route_repair.tcl flow/route_call.tcl $(SETUP_INPUTS),$(REPAIR_VARS))
 
 $(BUILD)/5_3_repair.odb: $(STAMPS)/5_3_repair.sha
 	$(PYTHON) flow/repair_rounds.py --input $(BUILD)/5_route.odb --output $@ --rounds $(ROUTE_REPAIR_ROUNDS)

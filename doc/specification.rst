@@ -777,11 +777,19 @@ Without the lead, hold repair would need three to five buffers on each of the
 128 data bits), 4,140 to 6,900 in all. With it, 198 hold buffers drive SRAM
 inputs after the tree.
 
-The lead is still open on three SRAMs. Runs R3 and R4 reached 59.6 to
-72.6 ps on seven SRAMs but 14.6, 31.3 and 32.0 ps on ``u_staging2`` bank 1
-and both banks of ``u_staging3``, because each SRAM takes a tree tap and no
-finer delay is added. Hold repair covers the difference with more buffers
-on those SRAMs' inputs.
+The tree stage picks the taps on estimated wires, whose clock resistance
+puts the register latency about 55 ps above the extracted one (424 against
+370 ps in run R8), and the taps' arrivals do not shift alike. On R8's routed
+layout the extracted leads were -2.7 ps on ``u_staging2`` bank 1 and 42 to
+71 ps on the others, and the worst hold paths of the block ended at that
+SRAM's inputs. Each repair round after routing therefore measures the leads
+on extracted wires and moves a buffer whose SRAM is more than 10 ps off the
+target to the tap that brings it closest, with the delay of its own buffer
+and pin wire taken from the extraction and that of the new tap wire scaled
+from the present one by its length (see Repair on extracted wires). Where no
+tap gains at least 5 ps, the buffer stays. The taps of the register tree all
+arrive within about 220 to 235 ps at SS, so without a finer delay the reach
+is limited to about 45 to 70 ps; what each run reached is in its record.
 
 Repair on extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -801,9 +809,14 @@ load limit, and no clock pin of a flop, gate or SRAM sees an edge slower than
 - A port register whose latency lies more than 40 ps before the mean register
   latency at SS gets a BUFx4 in front of its clock pin, shared by the port
   registers of the same leaf. Sign-off allows 50 ps either side of the mean.
+- An SRAM whose extracted lead is more than 10 ps off the 60 ps target moves
+  its clock buffer to the tap that brings it closest (see SRAM clocks).
 - Data slew and load with a 20% margin, then setup with a 10 ps margin, then
-  hold with a 10 ps margin. The nets that repair adds have no extracted wire
-  yet, so the margins cover them until the next round extracts them.
+  hold with a 4 ps margin. The nets that repair adds have no extracted wire
+  yet, so the margins cover them until the next round extracts them. The
+  hold margin is small because the flow's extraction gave sign-off's hold to
+  the tenth of a ps in run R5; in run R8 a 10 ps margin put 748 hold buffers
+  into the routed layout, most of them on endpoints that already met hold.
 
 Only new and resized cells are legalized, with every other cell locked. The
 wires of the changed nets are removed, and so are those of the data nets of
@@ -812,10 +825,16 @@ neighbour can take the only access points of an unchanged cell's pin while
 the old wires block the rest, which stopped the router with DRT-1231 in run
 R5. The router then fills in the removed wires around the others. It can
 still stop on a pin of a net that it ripped up near a new wire (run R6's
-trial), so the named nets are then removed and the router runs again, and
-after a second stop every signal net is routed again.
+trial), so the named nets are then removed and the router runs again.
+Each call of the router runs at most 20 search and repair passes: in run
+R8's round the last four violations stayed for more than thirty passes, some
+of them taking twelve minutes over the whole die. What remains is read from
+the router's report, and the nets that each marker names, with every data net
+that has a pin within 1 um of it, are routed again, in at most six calls.
 Each round's figures are logged in ``5_3_rounds.txt``, and at most two
-rounds are run.
+rounds are run. A round is needed until setup and hold have 2 ps to spare,
+no data pin is over a limit, no clock pin sees more than 55 ps, and every
+SRAM's lead is within 10 ps of 60 ps.
 
 The flow holds ``scan_mode`` at 0, as the functional mode does, and port
 buffering and slew repair pass over a net held constant. That left

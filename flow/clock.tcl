@@ -4,6 +4,7 @@ read_constraints
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, far from
@@ -20,6 +21,7 @@ set root_buffer [lindex $::env(CLOCK_BUFFERS) end]
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $root_buffer -sink_clustering_enable \
   -apply_ndr none
 set ::clock_tree_built 1
+
 read_constraints
 estimate_parasitics -placement
 

@@ -99,7 +99,7 @@ HOLD_MARGIN_PS     = 10
 CLOCK_LEAF_SLEW_PS      = 45
 PORT_REGISTER_OFFSET_PS = 40
 ROUTE_SETUP_MARGIN_PS   = 10
-ROUTE_HOLD_MARGIN_PS    = 10
+ROUTE_HOLD_MARGIN_PS    = 4
 ROUTE_SLEW_MARGIN_PCT   = 20
 
 # Rounds of repair and routing of the changed nets, each on a new extraction,
@@ -108,6 +108,20 @@ ROUTE_REPAIR_ROUNDS     = 2
 ROUND_SETUP_TARGET_PS   = 2
 ROUND_HOLD_TARGET_PS    = 2
 ROUND_CLOCK_SLEW_PS     = 55
+
+# Each round moves an SRAM's clock buffer to another tap when the extracted
+# lead is more than this far off SRAM_CLOCK_LEAD_PS.
+SRAM_LEAD_TOLERANCE_PS  = 10
+
+# Detailed routing in a round: search and repair passes per call, calls in
+# all, and the distance around a remaining marker within which data nets are
+# routed again. Run R8's round took 16 passes to reach 5 violations and kept
+# 4 for 30 more.
+ROUTE_DRT_PASSES        = 20
+ROUTE_DRT_CALLS         = 6
+ROUTE_RELEASE_UM        = 1.0
+# Around a cell whose pin stopped the router for want of an access point.
+ROUTE_ACCESS_REACH_UM   = 3.0
 
 # CLOCK TREE
 SRAM_CLOCK_LEAD_PS = 60

@@ -64,6 +64,34 @@ if {[info exists ::env(FIGURES)]} {
     lappend sram_slack [get_property [find_timing_paths -from $srams -path_delay $side] slack]
   }
 
+  # The lead of each SRAM's clock ahead of the mean register latency at the
+  # slow corner, measured as the tree stage measures it.
+  set register_latency [mean_clock_arrival clk slow]
+  set leads {}
+  set lead_report [open $::env(FLOW_REPORTS)/$::env(REPORT_NAME).sram_clock.txt w]
+  puts $lead_report "register latency [format %.1f $register_latency] ps"
+  foreach sram [lsort [lmap cell $srams {get_full_name $cell}]] {
+    set vertex [lindex [[get_pins $sram/clk] vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ clk \^ \(clock prop} [$path tag]]} {
+        set time [expr {[$path arrival] * 1e12}]
+        if {$latest eq "" || $time > $latest} {
+          set latest $time
+        }
+      }
+    }
+    $paths finish
+    if {$latest eq ""} {
+      error "$sram is not on the clk tree"
+    }
+    lappend leads [expr {$register_latency - $latest}]
+    puts $lead_report "$sram lead [format %.1f [lindex $leads end]] ps"
+  }
+  close $lead_report
+
   set handle [open $::env(FIGURES) w]
   puts $handle "setup_ps [format %.1f [worst_slack -max]]"
   puts $handle "hold_ps [format %.1f [worst_slack -min]]"
@@ -72,6 +100,8 @@ if {[info exists ::env(FIGURES)]} {
   puts $handle "clock_slew_ps [format %.1f $clock_slew]"
   puts $handle "loop_setup_ps [format %.1f $loop_slack]"
   puts $handle "controller_setup_ps [format %.1f $controller_slack]"
+  puts $handle "sram_lead_min_ps [format %.1f [tcl::mathfunc::min {*}$leads]]"
+  puts $handle "sram_lead_max_ps [format %.1f [tcl::mathfunc::max {*}$leads]]"
   foreach name {sram_in_setup_ps sram_out_setup_ps sram_in_hold_ps sram_out_hold_ps} slack $sram_slack {
     puts $handle "$name [format %.1f $slack]"
   }

@@ -85,6 +85,132 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
+# SRAM CLOCK LEAD ON EXTRACTED WIRES
+# The tree stage picks each SRAM's tap from estimated wires, which put the
+# register latency 55 ps above the extracted one in run R8 and left three SRAMs
+# with little or no lead. Here every arrival is the extracted one. The SRAM's
+# own buffer and its short wire to the clock pin stay as they are, so their
+# delay is known; the wire from a tap to that buffer is scaled from the
+# present one by its length. An SRAM more than SRAM_LEAD_TOLERANCE_PS off its
+# target moves to the tap that brings it closest, if that gains at least half
+# the tolerance, and both tap nets are routed again. The lead serves the SRAM
+# input hold, which the round's hold figure judges, so a lead that no tap can
+# reach does not call for another round.
+proc latest_clock_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ clk \^ \(clock prop} [$path tag]]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc distance_um {first second} {
+  lassign [$first getAvgXY] found x1 y1
+  lassign [$second getAvgXY] found x2 y2
+  return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set sram_latency [mean_clock_arrival clk slow]
+set sram_target [expr {$sram_latency - $::env(SRAM_CLOCK_LEAD_PS)}]
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set arrival [latest_clock_arrival [iterm_name $iterm]]
+      if {$arrival ne ""} {
+        lappend taps [list $iterm $arrival]
+      }
+    }
+  }
+}
+if {![llength $taps]} {
+  error "the tree has no buffers to tap"
+}
+set retapped 0
+set sram_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_buffer_* [$inst getName]]} {
+    lappend sram_buffers [$inst getName]
+  }
+}
+set sram_buffers [lsort -dictionary $sram_buffers]
+if {![llength $sram_buffers]} {
+  error "no SRAM clock buffer found"
+}
+foreach buffer_name $sram_buffers {
+  set buffer [$block findInst $buffer_name]
+  set input [$buffer findITerm A]
+  set sram_pin ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sram_pin $iterm
+    }
+  }
+  set old_net [$input getNet]
+  set old_tap [net_driver $old_net]
+  set sram_arrival [latest_clock_arrival [iterm_name $sram_pin]]
+  set input_arrival [latest_clock_arrival [iterm_name $input]]
+  set tap_arrival [latest_clock_arrival [iterm_name $old_tap]]
+  if {$sram_arrival eq "" || $input_arrival eq "" || $tap_arrival eq ""} {
+    error "$buffer_name: no clk arrival on its SRAM, input or tap"
+  }
+  set error [expr {$sram_arrival - $sram_target}]
+  set line [format "%s: %s lead %.1f ps (tap %s at %.1f ps)" $buffer_name [[$sram_pin getInst] getName] \
+    [expr {$sram_latency - $sram_arrival}] [iterm_name $old_tap] $tap_arrival]
+  if {abs($error) <= $::env(SRAM_LEAD_TOLERANCE_PS)} {
+    puts "$line, kept"
+    continue
+  }
+  set stage_delay [expr {$sram_arrival - $input_arrival}]
+  set per_um [expr {max(0.05, ($input_arrival - $tap_arrival) / max(1.0, [distance_um $old_tap $input]))}]
+  set best ""
+  set best_error 1e12
+  foreach tap $taps {
+    lassign $tap iterm arrival
+    set expected [expr {$arrival + $per_um * [distance_um $iterm $input] + $stage_delay}]
+    set candidate_error [expr {abs($expected - $sram_target)}]
+    if {$candidate_error < $best_error} {
+      set best $tap
+      set best_error $candidate_error
+      set best_expected $expected
+    }
+  }
+  set new_net [[lindex $best 0] getNet]
+  if {$new_net eq $old_net || $best_error > abs($error) - $::env(SRAM_LEAD_TOLERANCE_PS) / 2.0} {
+    puts "$line, no better tap"
+    continue
+  }
+  $input disconnect
+  $input connect $new_net
+  touch_net $old_net
+  touch_net $new_net
+  puts [format "%s, moved to %s at %.1f ps, expected lead %.1f ps" $line [iterm_name [lindex $best 0]] \
+    [lindex $best 1] [expr {$sram_latency - $best_expected}]]
+  incr retapped
+}
+puts "SRAM clock buffers moved to another tap: $retapped"
+
 # LONG CLOCK LEAVES
 # A leaf of a gated branch can span a wide group of flops, and its wire then
 # slows the clock edge at the far ones past the slew limit. Such a leaf gets a
@@ -325,63 +451,15 @@ foreach inst $moved {
 }
 puts "instances added or changed: [llength $changed], moved or reconnected: [llength $moved], nets changed: [dict size $touched_nets], of them $neighbours from neighbours"
 
-# ROUTING
-# Only the wires of changed nets are removed, and the router fills them in
-# around the others. It can stop on a pin of an unchanged cell whose net it
-# ripped up near a new wire and then found no access point for (DRT-1231).
-# That pin's net is then removed as well and the router runs again, and after
-# a second stop every signal net is routed again.
+# UNROUTED WIRES
+# Only the wires of changed nets are removed; routing them is the next step of
+# the round, in sessions of its own (flow/route_call.tcl).
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
-global_route -congestion_iterations 100
-
-set released {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/[file rootname [file tail $::env(OUTPUT)]].drc.rpt -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {![llength $pins] || $attempt == 3} {
-    error "detailed routing stopped: $message"
-  }
-
-  # The second stop routes every signal net again, as the first routing did.
-  if {$attempt == 2} {
-    puts "detailed routing stopped twice on pin access; every signal net is routed again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -congestion_iterations 100
-    continue
-  }
-  foreach {match pin_name} $pins {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      error "DRT-1231 names $pin_name, which the block does not have"
-    }
-    set net [$iterm getNet]
-    puts "pin without access: $pin_name, cell [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName]) at [[$iterm getInst] getLocation], net [$net getName]"
-    dict set released [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -congestion_iterations 100
-}
-puts "nets routed again: [dict size $touched_nets] changed, [dict size $released] released for pin access"
+puts "nets to route again: [dict size $touched_nets]"
 
 save_stage $::env(OUTPUT)

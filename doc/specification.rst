@@ -782,14 +782,19 @@ puts the register latency about 55 ps above the extracted one (424 against
 370 ps in run R8), and the taps' arrivals do not shift alike. On R8's routed
 layout the extracted leads were -2.7 ps on ``u_staging2`` bank 1 and 42 to
 71 ps on the others, and the worst hold paths of the block ended at that
-SRAM's inputs. Each repair round after routing therefore measures the leads
-on extracted wires and moves a buffer whose SRAM is more than 10 ps off the
-target to the tap that brings it closest, with the delay of its own buffer
-and pin wire taken from the extraction and that of the new tap wire scaled
-from the present one by its length (see Repair on extracted wires). Where no
-tap gains at least 5 ps, the buffer stays. The taps of the register tree all
-arrive within about 220 to 235 ps at SS, so without a finer delay the reach
-is limited to about 45 to 70 ps; what each run reached is in its record.
+SRAM's inputs.
+
+Three ways to reach the lead have been tried: the taps of the tree stage
+(runs R3 to R5), a first guess of the tap by distance (worse, not kept), and
+moving SRAM buffers to other taps on the extracted wires of the first repair
+round (run R9's first try). The last one counted the new wire to the SRAM
+buffer but not the load that it adds to the tap: the leaf that took three
+SRAM buffers slowed by about 40 ps, and so did its flops, which left leads of
+-36 to 57 ps and hold at -65.6 ps. The taps therefore stay as the tree stage
+chose them, and hold repair after routing covers the inputs of an SRAM with
+too little lead. The taps of the register tree all arrive within about 220
+to 235 ps at SS, so a lead of 60 ps on every SRAM needs a finer delay than a
+choice of tap; what each run reached is in its record.
 
 Repair on extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -809,8 +814,6 @@ load limit, and no clock pin of a flop, gate or SRAM sees an edge slower than
 - A port register whose latency lies more than 40 ps before the mean register
   latency at SS gets a BUFx4 in front of its clock pin, shared by the port
   registers of the same leaf. Sign-off allows 50 ps either side of the mean.
-- An SRAM whose extracted lead is more than 10 ps off the 60 ps target moves
-  its clock buffer to the tap that brings it closest (see SRAM clocks).
 - Data slew and load with a 20% margin, then setup with a 10 ps margin, then
   hold with a 4 ps margin. The nets that repair adds have no extracted wire
   yet, so the margins cover them until the next round extracts them. The

@@ -109,10 +109,6 @@ ROUND_SETUP_TARGET_PS   = 2
 ROUND_HOLD_TARGET_PS    = 2
 ROUND_CLOCK_SLEW_PS     = 55
 
-# Each round moves an SRAM's clock buffer to another tap when the extracted
-# lead is more than this far off SRAM_CLOCK_LEAD_PS.
-SRAM_LEAD_TOLERANCE_PS  = 10
-
 # Detailed routing in a round: search and repair passes per call, calls in
 # all, and the distance around a remaining marker within which data nets are
 # routed again. Run R8's round took 16 passes to reach 5 violations and kept

@@ -161,12 +161,22 @@ $(STAMPS)/5_3_repair.sha: $(BUILD)/5_route.odb FORCE
 $(BUILD)/5_3_repair.odb: $(STAMPS)/5_3_repair.sha
 	$(PYTHON) flow/repair_rounds.py --input $(BUILD)/5_route.odb --output $@ --rounds $(ROUTE_REPAIR_ROUNDS)
 
+# LAST SETUP MISSES
+# Cells on the paths that the last round leaves short of setup take a faster
+# flavour of the same outline, on the round's own extraction; no wire moves.
+$(STAMPS)/5_4_vt_swap.sha: $(BUILD)/5_3_repair.odb FORCE
+	@$(call stamp,$@,$< $(BUILD)/5_3_repair.spef flow/vt_swap.tcl $(SETUP_INPUTS),VT_SWAP_MARGIN_PS)
+
+$(BUILD)/5_4_vt_swap.odb: $(STAMPS)/5_4_vt_swap.sha
+	INPUT=$(BUILD)/5_3_repair.odb SPEF=$(BUILD)/5_3_repair.spef OUTPUT=$@ VT_SWAP_MARGIN_PS=$(VT_SWAP_MARGIN_PS) \
+	  $(OPENROAD) -log $(LOGS)/5_4_vt_swap.log flow/vt_swap.tcl
+
 # FINAL VIEWS
-$(STAMPS)/6_final.sha: $(BUILD)/5_3_repair.odb FORCE
+$(STAMPS)/6_final.sha: $(BUILD)/5_4_vt_swap.odb FORCE
 	@$(call stamp,$@,$< flow/final.tcl flow/stream_gds.py $(SETUP_INPUTS),VT_LIST FILL_CELLS)
 
 $(BUILD)/6_final.odb: $(STAMPS)/6_final.sha
-	INPUT=$(BUILD)/5_3_repair.odb OUTPUT=$@ FINAL_DEF=$(BUILD)/6_final.def FINAL_NETLIST=$(BUILD)/6_final.v \
+	INPUT=$(BUILD)/5_4_vt_swap.odb OUTPUT=$@ FINAL_DEF=$(BUILD)/6_final.def FINAL_NETLIST=$(BUILD)/6_final.v \
 	  $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
 	GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
 	  GDS_DEF=$(BUILD)/6_final.def GDS_CELLS="$(CELL_GDS)" GDS_ABSTRACT=$(SRAM_NAME) GDS_OUT=$(BUILD)/6_final.gds \

@@ -839,6 +839,13 @@ rounds are run. A round is needed until setup and hold have 2 ps to spare,
 no data pin is over a limit, no clock pin sees more than 55 ps, and every
 SRAM's lead is within 10 ps of 60 ps.
 
+Setup misses that the last round leaves are repaired on that round's
+extraction by giving cells on the failing paths a faster flavour of the same
+cell (``flow/vt_swap.tcl``): the outline and pins stay, so no cell moves and
+no wire changes, and the stage stops if any other change is made. Run R9's
+second round left -15.4 ps on the completion outputs; eleven cells took the
+SLVT flavour for +7.6 ps with a 5 ps margin.
+
 The flow holds ``scan_mode`` at 0, as the functional mode does, and port
 buffering and slew repair pass over a net held constant. That left
 ``scan_mode`` one unbuffered wire from the east edge to the reset

@@ -116,6 +116,8 @@ ROUND_CLOCK_SLEW_PS     = 55
 ROUTE_DRT_PASSES        = 20
 ROUTE_DRT_CALLS         = 6
 ROUTE_RELEASE_UM        = 1.0
+# Setup margin of the flavour swap after the last round, on its extraction.
+VT_SWAP_MARGIN_PS       = 5
 # Around a cell whose pin stopped the router for want of an access point.
 ROUTE_ACCESS_REACH_UM   = 3.0
 

@@ -8,7 +8,7 @@ ECO_WORK     ?= build/eco_work
 ECO_STAMPS    = $(ECO)/stamps
 ECO_LOGS      = $(ECO)/logs
 ECO_REPORTS   = $(ECO)/reports
-ECO_BASE     ?= $(BUILD)/5_3_repair.odb
+ECO_BASE     ?= $(BUILD)/5_4_vt_swap.odb
 ECO_BASE_SPEF ?= $(BUILD)/5_3_repair.spef
 ECO_THREADS  ?= 4
 # setup.tcl sets the thread count from THREADS, so the ECO sessions pass theirs.

@@ -168,8 +168,10 @@ $(STAMPS)/5_4_vt_swap.sha: $(BUILD)/5_3_repair.odb FORCE
 	@$(call stamp,$@,$< $(BUILD)/5_3_repair.spef flow/vt_swap.tcl $(SETUP_INPUTS),VT_SWAP_MARGIN_PS)
 
 $(BUILD)/5_4_vt_swap.odb: $(STAMPS)/5_4_vt_swap.sha
-	INPUT=$(BUILD)/5_3_repair.odb SPEF=$(BUILD)/5_3_repair.spef OUTPUT=$@ VT_SWAP_MARGIN_PS=$(VT_SWAP_MARGIN_PS) \
-	  $(OPENROAD) -log $(LOGS)/5_4_vt_swap.log flow/vt_swap.tcl
+	INPUT=$(BUILD)/5_3_repair.odb SPEF=$(BUILD)/5_3_repair.spef VT_SWAP_STEP=choose VT_SWAP_LIST=$(FLOW_REPORTS)/5_4_vt_swaps.txt \
+	  VT_SWAP_MARGIN_PS=$(VT_SWAP_MARGIN_PS) $(OPENROAD) -log $(LOGS)/5_4_vt_choose.log flow/vt_swap.tcl
+	INPUT=$(BUILD)/5_3_repair.odb VT_SWAP_STEP=apply VT_SWAP_LIST=$(FLOW_REPORTS)/5_4_vt_swaps.txt OUTPUT=$@ \
+	  $(OPENROAD) -log $(LOGS)/5_4_vt_apply.log flow/vt_swap.tcl
 
 # FINAL VIEWS
 $(STAMPS)/6_final.sha: $(BUILD)/5_4_vt_swap.odb FORCE

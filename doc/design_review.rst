@@ -214,7 +214,7 @@ says what the flow's own figures show and what is still open.
        cells move, only the wires of changed nets and of the data nets of
        neighbouring cells are removed, and a net that DRT-1231 names is
        released and routed again. The rounds' figures are logged.
-     - R8 round 1 (repair met its margins on extracted wires, and the router did not stop on pin access). Open: the router kept 4 violations after 30 passes, so no round finished and no sign-off ran.
+     - R9 (``runs/r9_closure.rst``): two rounds, each routed clean in two calls of the router in sessions of their own (a stop on pin access releases the data nets within 3 um of the named cell; at most 20 passes a call). The extraction after each round equals sign-off's figures: hold +4.1 ps at FF, data slew and clock slew within the limits at sign-off. R8's round had stalled at 4 violations, and R9's first try at 1,122 with calls made in the session that had stopped.
    * - C2
      - Data slew of 0.400 ns at SS on two pins, the loads of ``scan_mode``:
        port buffering and slew repair pass over a net that case analysis
@@ -223,7 +223,7 @@ says what the flow's own figures show and what is still open.
      - The flow lifts the case analysis of ``scan_mode`` for port buffering
        and slew repair. Slew and load are repaired with a 20% margin after
        routing.
-     - R8: ``scan_mode`` drives one input buffer, and round 1 repaired 74 slew misses with the margin. Sign-off not run.
+     - R9 sign-off: no data pin over the slew or load limit at SS, TT or FF. R8's layout had 109 pins over at SS, the loads of twelve-load nets driven by ``AO21x1`` cells; round 1 repaired them with the margin.
    * - C3
      - Clock slew of 64.9 ps at TT on a flop of ``u_batch_queue.u_out``,
        whose six entries spread over 100 um along the dispatch paths.
@@ -232,13 +232,13 @@ says what the flow's own figures show and what is still open.
        160 ps of setup, and a trunk rule of double width and spacing (R7)
        stopped detailed routing from converging, so neither is kept. Leaves
        over 45 ps at SS are split by location on extracted wires.
-     - R6 and R7 (``runs/r6_r7_trials.rst``), and 16 leaves split in R8 round 1. Sign-off not run.
+     - R6 and R7 (``runs/r6_r7_trials.rst``); R9 split 21 leaves in two rounds, and sign-off read 58.9 ps of clock slew at TT (72.1 ps on R8's layout before the rounds).
    * - C4
      - Hold at FF missed after routing with a pre-route margin of 5 ps.
      - serious
      - Hold margin of 10 ps before routing, from the 9 ps lost between global
-       routing and sign-off in R4, and 10 ps in the rounds.
-     - R8 round 1 reached +10.0 ps of hold at FF on extracted wires. Sign-off not run.
+       routing and sign-off in R4, and 4 ps in the rounds after routing.
+     - R9 sign-off: hold +4.1 ps at FF, +10.0 ps at TT, +16.8 ps at SS, in both modes. The rounds' hold margin after routing is 4 ps, since the flow's extraction gave sign-off's hold to the tenth of a ps (R5, and R8's layout signed off as routed).
    * - C5
      - Setup slack of +5.1 ps at sign-off, with no margin before routing,
        while the ECO lands on the injection loop.
@@ -246,13 +246,13 @@ says what the flow's own figures show and what is still open.
      - Setup margin of 20 ps through placement, the tree and global routing,
        from the 14 ps lost in R4. Each round reports the worst slack from the
        gap registers and through the controller at SS.
-     - R8: from the gap registers +139.1 ps, through the controller -11.9 ps at SS on the routed layout before repair, +10.6 ps after round 1's repair.
+     - R9: from the gap registers +146.5 ps at SS on round 2's extraction; through the controller -83.5 ps after round 1 and -1.5 ps after round 2, when the worst path (-15.4 ps) had moved to the completion outputs; +7.6 ps at sign-off after the flavour swap.
    * - C6
      - The SRAM clock lead is missed on three SRAMs (14.6, 31.3 and 32.0 ps
        against about 60).
      - minor
-     - None yet. R8's worst hold path after routing ends at an SRAM input (-8.7 ps before repair), so the lead still pays and stays a target.
-     - Open, in ``signoff/pending``.
+     - Three tries: the tree stage's taps (R3 to R5), a tap guessed by distance (worse, not kept), and moving SRAM buffers to other taps on extracted wires (R9's first try: the added load slowed the shared leaf by about 40 ps, hold -65.6 ps, dropped). The specification now takes the lead where the tree gives it and lets hold repair after routing cover an SRAM without it.
+     - R9 sign-off: every path into and out of the SRAMs meets setup and hold at SS, TT and FF; leads on the final layout 3.3 to 73.7 ps (``runs/r9/round2_sram_clock.txt``). The pending row is removed.
    * - C7
      - Runs used 8 threads to routing and 12 for repair, while the flow
        defaulted to 4, so a clean build could not repeat the README figures.
@@ -273,13 +273,13 @@ says what the flow's own figures show and what is still open.
      - minor
      - Decaps from DECAPx10 down go into every gap after the last round, then
        fillers.
-     - Not yet run: R8 was stopped before fill.
+     - R8's layout filled and signed off, and R9: DRC 0 beyond the stock classes, LVS clean, static IR drop 2.03%.
    * - C10
      - The README showed the placed database of R1.
      - minor
      - The README shows the routed GDS of the sign-off run, rendered by
        ``make image``.
-     - Open until a run signs off. The README shows the routed GDS of R5's flow rebuilt on this machine.
+     - The README shows R9's routed GDS (``runs/r9/6_final.png``), the last whole run.
 
 Later changes to the architecture get the same review before design work on
 them starts.

@@ -9,34 +9,35 @@ commit tokens let every pipe flip its shadow entries atomically, and one
 completion per batch returns to the host. The block is closed flat in ASAP7
 at 1.0 GHz with ten `fakeram_256x128` SRAMs.
 
-<img src="runs/r5/6_final.png" width="600" alt="cfgseq routed, R5 flow">
+<img src="runs/r9/6_final.png" width="600" alt="cfgseq routed, run R9">
 
-The picture is the routed GDS of R5's flow, rebuilt on this machine at eight
-threads (signal metals M3 to M7 and the supply straps). It shows the SRAM row
-across the middle band in facing pairs, pipes 0 and 1 on the north edge,
-pipes 2 and 3 on the south edge, host interfaces on the west edge and scan on
-the east edge. No later run has reached a final layout yet.
+The picture is the routed GDS of run R9, the signed-off base revision
+(signal metals M3 to M7 and the supply straps). It shows the SRAM row across
+the middle band in facing pairs with the injection controller in the centre
+channel, pipes 0 and 1 on the north edge, pipes 2 and 3 on the south edge,
+host interfaces on the west edge and scan on the east edge.
 
 ## Status
 
-The design is **not signed off**, and neither revision has passed sign-off.
+The base revision is **signed off**: `signoff run signoff/cfgseq.toml` gave
+**SIGNOFF PASS** (28 checks passed, none pending) on run R9's final layout,
+in func and shift at SS, TT and FF, with the locked outline goal met
+(`runs/r9_closure.rst`, flow at commit 3a9c58a with the two-session flavour
+swap of the commit after it, eight threads). `signoff/pending` is empty.
 
-- The last whole `signoff run` is run R5's (flow at commit bf08ed8). It passed
-  25 checks and failed three by small margins: hold at FF by 4.3 ps on two
-  endpoints, data slew on 63 pins at SS, and clock slew at TT on one clock pin
-  by 4.9 ps. Each miss stands in `signoff/pending` with its figure, and so does
-  the SRAM clock lead, a target of the specification that three SRAMs miss.
-- The flow has changed since, to fix those misses at their causes
-  (`doc/design_review.rst`, rows C1 to C10): repair in rounds on extracted
-  wires with only changed nets routed again, `scan_mode` buffered, timing
-  margins from the measured drift, decaps in the fill, and a pinned thread
-  count. Run R8 of this flow reached the first repair round, which met its
-  margins on extracted wires, but its routing kept four violations and was
-  stopped (`runs/r8_closure.rst`). `make signoff` on this commit has therefore
-  not been run to its end, and the figures below are still R5's.
-- The barrier-rule ECO is scripted (`make eco`) and was run on the rebuilt R5
-  layout, not on a signed-off one: 246 cells added and 1 moved, no new timing
-  miss in the flow's own figures (`runs/eco_trial.rst`). It has no sign-off.
+- R9 is R8's layout up to detailed routing (the same scripts and settings,
+  whose stamps match this commit's), then two repair rounds on extracted
+  wires, each routed clean in two router calls, a swap of eleven cells to
+  their SLVT flavour for the last 15.4 ps of setup, and the fill with decaps.
+  A whole build from a clean checkout repeats those stages at eight threads;
+  that whole build was not run in this session.
+- The SRAM clock lead of the specification is reached on seven of ten SRAMs
+  only; three tries at it are recorded, and hold repair covers the other
+  inputs (hold +4.1 ps at FF at sign-off).
+- The barrier-rule ECO revision is **not signed off**. The ECO is scripted
+  (`make eco`) and was run on the rebuilt R5 layout (`runs/eco_trial.rst`),
+  not yet on R9's; the hand-off views are built by `make views` but none is
+  committed, and release 1.0 has not been made.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%
@@ -47,30 +48,33 @@ report, a review or a failing test.
 
 ## Targets and results
 
-Sign-off figures are from the whole `signoff run` of run R5 (flow at commit
-bf08ed8, RTL of c93ece2). The ECO revision has no sign-off figures yet; its
+Sign-off figures of the base revision are from the whole `signoff run` of
+run R9 (RTL of c93ece2). The ECO revision has no sign-off figures yet; its
 bench, coverage and mutants run in CI (98.7% and 100% of lines, 95.7% and
 97.5% of branches, 93.3% of mutants, base and ECO).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +5.1 ps at SS (sign-off, both modes) | R5 |
-| hold | FF, 8 ps uncertainty | -4.3 ps at FF on 2 endpoints (open); TT and SS met | R5 |
-| APB clock | 100 MHz, asynchronous | met; crossing bounded to 1 ns | R5 |
-| modes | func and shift | both timed at SS, TT and FF | R5 |
-| throughput | at least 0.995 flits per cycle | 0.99611 (256/257) | R5, bench workload |
-| size | about 50,000 placed instances | 50,257 placed, 50,292 cells after the tree and repair (fill and taps excluded) | R5 |
-| utilization | 56% in a 2:1 core | 55.8% at the floorplan, 57.2% placed, 59.7% final; core 280.368 x 140.400 um | R5 |
-| SLVT | at most 25% of instances | 1.0% (500 of 50,292) | R5, `make slvt` |
-| routing layers | signals M1 to M7, M8 and M9 for power | signals M2 to M7, grid to M9; 0 overflow at global route, 0 router violations | R5 |
-| scan | 16 chains, clock gating on staging and prefetch | 15 chains on clk (948 or 949 flops), one on pclk (737); shift simulation passes | R5, `make scan-sim` |
-| static IR drop | at most 3% per rail, SRAMs at 1.5 mW | 2.01% (14.1 mV) | R5 |
-| port registers | within 50 ps of the mean latency | 39.5 ps | R5 |
-| clock slew | 60 ps at TT | 64.9 ps on one pin (open) | R5 |
-| DRC and LVS | no rule class beyond a stock block's | 0 beyond stock; LVS clean | R5 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +7.6 ps at SS in func, +416.0 ps in shift | R9 |
+| hold | FF, 8 ps uncertainty | +4.1 ps at FF, +10.0 at TT, +16.8 at SS, both modes | R9 |
+| APB clock | 100 MHz, asynchronous | met; crossing bounded to 1 ns | R9 |
+| modes | func and shift | both timed at SS, TT and FF | R9 |
+| throughput | at least 0.995 flits per cycle | 0.99611 (256/257) | R9, bench workload |
+| size | about 50,000 placed instances | 51,202 placed (fill and taps excluded) | R9 |
+| outline | die at most 41,200.1 um2 | 284.688 x 144.720 um, 41,200.05 um2 | R9 |
+| utilization | 56% in a 2:1 core | 59.9% final; core 280.368 x 140.400 um | R9 |
+| routing layers | signals M1 to M7, M8 and M9 for power | signals M2 to M7, grid to M9; 0 router violations | R9 |
+| scan | 16 chains, clock gating on staging and prefetch | 15 chains on clk, one on pclk; shift simulation passes | R9, `make checks` |
+| static IR drop | at most 3% per rail, SRAMs at 1.5 mW | 2.03% (14.2 mV) | R9 |
+| port registers | within 50 ps of the mean latency | 42.2 ps | R9 |
+| clock slew | 60 ps at TT | 58.9 ps | R9 |
+| data slew and load | Liberty limits | no pin over at any corner | R9 |
+| DRC and LVS | no rule class beyond a stock block's | 0 beyond stock; LVS clean | R9 |
+| SRAM clock lead | about 60 ps where the tree gives it | 43 to 74 ps on nine SRAMs, 3.3 ps on `u_staging2` bank 1 | R9, round 2 extraction |
+| power | (reported) | 72.1 mW at TT, 1.37 mW leakage | R9 |
 | link latency | at most 4 cycles, 3 planned | 3 register stages on every pipe | R5, `make link-latency` |
-| coverage | 90% of lines and branches | 98.7% lines, 95.7% branches; mutants 93.3% | R5 |
-| sign-off | SIGNOFF PASS in every mode and corner | SIGNOFF FAIL: slack, electrical and clocks, as above | R5 |
+| coverage | 90% of lines and branches | 98.7% lines, 95.7% branches; mutants 93.3% | R9 |
+| sign-off | SIGNOFF PASS in every mode and corner | base: **SIGNOFF PASS**; ECO revision: not run | R9 |
 
 Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 

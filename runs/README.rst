@@ -21,7 +21,7 @@ R5    bf08ed8 8, 12   sign-off  +5.1           0.0         -4.3          0      
 R6    9033e63   8       tree      -160.6         -5,124.1    0.0           not run  not run                 57,462        59.8%
 R7    9033e63   8       detailed  -1.5 (tree)    -1.5 (tree) 0.0 (tree)    0        2,200 (router, stopped) 57,115 (tree) 59.7% (tree)
 R8    9033e63   8       round 1   -11.9 (routed) -41.9       -8.7          0        4 (router, stopped)     57,369        59.8%
-R9    3a9c58a   8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
+R9    387dae8   8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
 ===== ======= ======= ========= ============== =========== ============= ======== ======================= ============= ============
 
 - R1: `r1_first_placement.rst`.
@@ -38,6 +38,6 @@ R9    3a9c58a   8       sign-off  +7.6           0.0         +4.1          0    
 - R8: `r8_closure.rst`. Its timing is the flow's own extraction of the routed
   layout before the first repair round; it was stopped in that round's routing.
 - R9: `r9_closure.rst`. R8's stages up to detailed routing, then the repair
-  rounds, the flavour swap (in the two-session form of the commit after
-  3a9c58a) and the final stage, at eight threads; sign-off's figures, with
+  rounds, the flavour swap and the final stage of commit 387dae8, at eight
+  threads; sign-off's figures, with
   the same conventions as R4. SIGNOFF PASS.

@@ -99,7 +99,7 @@ the listed swaps on the round's database.
 Sign-off of the final layout (``signoff run signoff/cfgseq.toml -D
 flow=build/r9 --record -j 14``, about 6 minutes)::
 
-    SIGNOFF PASS cfgseq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cfgseq: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 ============================== ==================================
 figure                         R9 sign-off
@@ -120,7 +120,15 @@ injection loop, SS             +146.5 ps on round 2's extraction (gap registers)
 ============================== ==================================
 
 The full list is ``r9/signoff.txt``; the run wrote ``runs/signoff.csv``. The
-picture is ``r9/6_final.png``.
+picture is ``r9/6_final.png``. The project's own checks (``make checks
+BUILD=build/r9``) passed all 33 items on the final netlist and database
+(``r9/own_checks.txt``): scan chains and shift simulation, four-state reset,
+SLVT share 1.6%, port-register latency windows, link depth and outline.
+
+The hand-off views of this build (``make views BUILD=build/r9``) are
+committed under ``views/base``; a second whole sign-off with the
+``[[rebuilt]]`` entries compared them with the build (``r9/signoff.txt`` is
+that second run's list).
 
 What is open
 ------------

@@ -20,10 +20,9 @@ host interfaces on the west edge and scan on the east edge.
 ## Status
 
 The base revision is **signed off**: `signoff run signoff/cfgseq.toml` gave
-**SIGNOFF PASS** (28 checks passed, none pending) on run R9's final layout,
+**SIGNOFF PASS** (29 checks passed, none pending) on run R9's final layout,
 in func and shift at SS, TT and FF, with the locked outline goal met
-(`runs/r9_closure.rst`, flow at commit 3a9c58a with the two-session flavour
-swap of the commit after it, eight threads). `signoff/pending` is empty.
+(`runs/r9_closure.rst`, flow at commit 387dae8, eight threads). `signoff/pending` is empty.
 
 - R9 is R8's layout up to detailed routing (the same scripts and settings,
   whose stamps match this commit's), then two repair rounds on extracted
@@ -36,8 +35,10 @@ swap of the commit after it, eight threads). `signoff/pending` is empty.
   inputs (hold +4.1 ps at FF at sign-off).
 - The barrier-rule ECO revision is **not signed off**. The ECO is scripted
   (`make eco`) and was run on the rebuilt R5 layout (`runs/eco_trial.rst`),
-  not yet on R9's; the hand-off views are built by `make views` but none is
-  committed, and release 1.0 has not been made.
+  not yet on R9's, so `views/eco` does not exist. The base revision's LEF,
+  Liberty and SDC views are committed under `views/base` and sign-off's
+  `rebuilt` check compares them with a fresh build. Release 1.0 has not been
+  made: it waits for the ECO revision's sign-off.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%
@@ -64,7 +65,8 @@ bench, coverage and mutants run in CI (98.7% and 100% of lines, 95.7% and
 | outline | die at most 41,200.1 um2 | 284.688 x 144.720 um, 41,200.05 um2 | R9 |
 | utilization | 56% in a 2:1 core | 59.9% final; core 280.368 x 140.400 um | R9 |
 | routing layers | signals M1 to M7, M8 and M9 for power | signals M2 to M7, grid to M9; 0 router violations | R9 |
-| scan | 16 chains, clock gating on staging and prefetch | 15 chains on clk, one on pclk; shift simulation passes | R9, `make checks` |
+| scan | 16 chains, clock gating on staging and prefetch | 15 chains on clk (948 or 949 flops), one on pclk (737); shift simulation passes | R9, `make checks` |
+| SLVT | at most 25% of instances | 1.6% (818 of 51,202) | R9, `make checks` |
 | static IR drop | at most 3% per rail, SRAMs at 1.5 mW | 2.03% (14.2 mV) | R9 |
 | port registers | within 50 ps of the mean latency | 42.2 ps | R9 |
 | clock slew | 60 ps at TT | 58.9 ps | R9 |
@@ -72,7 +74,7 @@ bench, coverage and mutants run in CI (98.7% and 100% of lines, 95.7% and
 | DRC and LVS | no rule class beyond a stock block's | 0 beyond stock; LVS clean | R9 |
 | SRAM clock lead | about 60 ps where the tree gives it | 43 to 74 ps on nine SRAMs, 3.3 ps on `u_staging2` bank 1 | R9, round 2 extraction |
 | power | (reported) | 72.1 mW at TT, 1.37 mW leakage | R9 |
-| link latency | at most 4 cycles, 3 planned | 3 register stages on every pipe | R5, `make link-latency` |
+| link latency | at most 4 cycles, 3 planned | 3 register stages on every pipe | R9, `make checks` |
 | coverage | 90% of lines and branches | 98.7% lines, 95.7% branches; mutants 93.3% | R9 |
 | sign-off | SIGNOFF PASS in every mode and corner | base: **SIGNOFF PASS**; ECO revision: not run | R9 |
 

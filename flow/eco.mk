@@ -10,7 +10,7 @@ ECO_LOGS      = $(ECO)/logs
 ECO_REPORTS   = $(ECO)/reports
 ECO_BASE     ?= $(BUILD)/5_4_vt_swap.odb
 ECO_BASE_SPEF ?= $(BUILD)/5_3_repair.spef
-ECO_THREADS  ?= 4
+ECO_THREADS  ?= 6
 # setup.tcl sets the thread count from THREADS, so the ECO sessions pass theirs.
 ECO_OPENROAD  = THREADS=$(ECO_THREADS) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
@@ -66,8 +66,10 @@ eco-diff: $(ECO_REPORTS)/eco_controller.txt
 # The base database is read, never rebuilt from here: it is named in the
 # stamp, not as a prerequisite.
 ECO_VARS = $(LIB_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FILL_CELLS \
-           ROUTE_SETUP_MARGIN_PS ROUTE_HOLD_MARGIN_PS ECO_THREADS
-ECO_SCRIPTS = flow/eco.tcl flow/eco_netlist.tcl flow/eco_map.tcl scripts/eco_patch.py scripts/eco_logic.py
+           ROUTE_SETUP_MARGIN_PS ROUTE_HOLD_MARGIN_PS ECO_THREADS \
+           ROUTE_DRT_PASSES ROUTE_DRT_CALLS ROUTE_RELEASE_UM ROUTE_ACCESS_REACH_UM
+ECO_SCRIPTS = flow/eco.tcl flow/eco_netlist.tcl flow/eco_map.tcl scripts/eco_patch.py scripts/eco_logic.py \
+              flow/eco_route.py flow/repair_rounds.py flow/route_call.tcl
 
 $(ECO_STAMPS)/5_1_eco.sha: $(ECO)/1_synth.v FORCE
 	@$(call stamp,$@,$(ECO_BASE) $(ECO_BASE_SPEF) $(ECO)/1_synth.v $(ECO_SCRIPTS) $(SETUP_INPUTS),$(ECO_VARS))
@@ -77,22 +79,53 @@ eco_pass = INPUT=$(1) SPEF=$(2) OUTPUT=$(3) ECO_PASS=$(4) ECO_NETLIST=$(ECO)/1_s
 	  BASE_CHAINS=$(FLOW_REPORTS)/scan_chains.txt PYTHON=$(PYTHON) SYNTH_LIBS="$(SYNTH_LIBS)" \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/$(5).log flow/eco.tcl
 
-$(ECO)/5_1_eco.odb: $(ECO_STAMPS)/5_1_eco.sha
+# Each pass leaves its changed nets without wires; eco_route.py routes them in
+# calls of the router, a session each.
+eco_route = THREADS=$(ECO_THREADS) ECO_REPORTS=$(ECO_REPORTS) \
+	  $(PYTHON) flow/eco_route.py --input $(1) --output $(2) --name $(3)
+
+$(ECO)/5_1_eco_unrouted.odb: $(ECO_STAMPS)/5_1_eco.sha
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS) $(ECO_WORK)
 	$(call eco_pass,$(ECO_BASE),$(ECO_BASE_SPEF),$@,patch,5_1_eco)
+
+$(ECO)/5_1_eco.odb: $(ECO)/5_1_eco_unrouted.odb
+	$(call eco_route,$<,$@,5_1_eco)
 
 $(ECO)/5_1_eco.spef: $(ECO)/5_1_eco.odb flow/extract.tcl
 	INPUT=$< SPEF=$@ REPORT_NAME=5_1_eco FLOW_REPORTS=$(ECO_REPORTS) \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_1_extract.log flow/extract.tcl
 
-$(ECO)/5_eco.odb: $(ECO)/5_1_eco.spef
+$(ECO)/5_2_eco_unrouted.odb: $(ECO)/5_1_eco.spef
 	$(call eco_pass,$(ECO)/5_1_eco.odb,$(ECO)/5_1_eco.spef,$@,repair,5_2_eco)
+
+$(ECO)/5_eco.odb: $(ECO)/5_2_eco_unrouted.odb
+	$(call eco_route,$<,$@,5_2_eco)
 
 $(ECO_REPORTS)/eco_changes.txt $(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/scan_chains.txt: $(ECO)/5_eco.odb ;
 
+# LAST SETUP MISSES
+# As in the base flow: on the routed ECO's own extraction, cells on paths
+# short of setup take a faster flavour of the same outline, and no wire moves.
+# Their loads join the watched pins.
+$(ECO)/5_eco.spef: $(ECO)/5_eco.odb flow/extract.tcl
+	INPUT=$< SPEF=$@ REPORT_NAME=5_eco FLOW_REPORTS=$(ECO_REPORTS) \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_3_extract.log flow/extract.tcl
+
+$(ECO)/5_4_vt_swap.odb: $(ECO)/5_eco.spef flow/vt_swap.tcl flow/eco_swap_watch.tcl
+	INPUT=$(ECO)/5_eco.odb SPEF=$(ECO)/5_eco.spef VT_SWAP_STEP=choose VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt \
+	  VT_SWAP_MARGIN_PS=$(VT_SWAP_MARGIN_PS) FLOW_REPORTS=$(ECO_REPORTS) \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_4_vt_choose.log flow/vt_swap.tcl
+	INPUT=$(ECO)/5_eco.odb VT_SWAP_STEP=apply VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt OUTPUT=$@.partial.odb \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_4_vt_apply.log flow/vt_swap.tcl
+	INPUT=$@.partial.odb VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt WATCH_OUT=$(ECO_REPORTS)/eco_swap_drivers.txt \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_4_vt_watch.log flow/eco_swap_watch.tcl
+	mv $@.partial.odb $@
+
+$(ECO_REPORTS)/5_4_vt_swap.txt $(ECO_REPORTS)/eco_swap_drivers.txt: $(ECO)/5_4_vt_swap.odb ;
+
 # FINAL VIEWS
 # The base flow's scripts, on the ECO database.
-$(ECO)/6_final.odb: $(ECO)/5_eco.odb flow/final.tcl flow/stream_gds.py
+$(ECO)/6_final.odb: $(ECO)/5_4_vt_swap.odb flow/final.tcl flow/stream_gds.py
 	INPUT=$< OUTPUT=$@ FINAL_DEF=$(ECO)/6_final.def FINAL_NETLIST=$(ECO)/6_final.v \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/6_final.log flow/final.tcl
 	GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
@@ -121,18 +154,23 @@ $(ECO)/6_final.spef: $(ECO)/6_final.odb flow/extract.tcl
 # timing_REVISION_MODE_CORNER.txt
 eco_field = $(word $(2),$(subst _, ,$(1)))
 
-$(ECO_REPORTS)/timing_%.txt: $(ECO)/6_final.spef flow/eco_timing.tcl
+$(ECO_REPORTS)/timing_%.txt: $(ECO)/6_final.spef $(ECO_REPORTS)/eco_swap_drivers.txt flow/eco_timing.tcl
 	INPUT=$(TIMING_INPUT_$(call eco_field,$*,1)) SPEF=$(TIMING_SPEF_$(call eco_field,$*,1)) \
 	  MODE_SDC=$(MODE_SDC_$(call eco_field,$*,2)) CORNER=$(call eco_field,$*,3) \
-	  CORNER_LIBS="$(CORNER_LIBS_$(call eco_field,$*,3))" WATCH=$(ECO_REPORTS)/eco_drivers.txt TIMING_OUT=$@ \
+	  CORNER_LIBS="$(CORNER_LIBS_$(call eco_field,$*,3))" WATCH="$(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/eco_swap_drivers.txt" TIMING_OUT=$@ \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/timing_$*.log flow/eco_timing.tcl
 
 ECO_TIMING = $(foreach revision,base eco,$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
                $(ECO_REPORTS)/timing_$(revision)_$(mode)_$(corner).txt)))
 
-$(ECO_REPORTS)/eco.txt: $(ECO_TIMING) $(ECO_REPORTS)/eco_changes.txt scripts/eco_report.py
-	$(PYTHON) scripts/eco_report.py --changes $(ECO_REPORTS)/eco_changes.txt \
-	  --drivers $(ECO_REPORTS)/eco_drivers.txt --reports $(ECO_REPORTS) --modes $(ECO_MODES) --out $@
+# Rerouted nets: the final DEFs of the base and of the ECO compared net by net.
+$(ECO_REPORTS)/eco_nets.txt: $(ECO)/6_final.odb scripts/eco_nets.py
+	$(PYTHON) scripts/eco_nets.py --base $(BUILD)/6_final.def --eco $(ECO)/6_final.def --out $@
+
+$(ECO_REPORTS)/eco.txt: $(ECO_TIMING) $(ECO_REPORTS)/eco_changes.txt $(ECO_REPORTS)/eco_nets.txt scripts/eco_report.py
+	$(PYTHON) scripts/eco_report.py --changes $(ECO_REPORTS)/eco_changes.txt --nets $(ECO_REPORTS)/eco_nets.txt \
+	  --swaps $(ECO_REPORTS)/5_4_vt_swap.txt \
+	  --drivers $(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/eco_swap_drivers.txt --reports $(ECO_REPORTS) --modes $(ECO_MODES) --out $@
 
 # SCAN SHIFT
 # The chain report of the ECO, with the longer chain, against its netlist, as

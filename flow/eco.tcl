@@ -285,11 +285,35 @@ unlock
 check_placement -verbose
 
 # CHANGES
-# Nets whose pins changed in this pass are routed again.
+# Nets whose pins changed in this pass are routed again. A cell that only
+# took another flavour of its master keeps its place, outline, pins and nets,
+# so its wires stay as routed and as extracted. In the first run on R9's
+# layout, the repair pass's 86 flavour swaps sent their nets to the router
+# too; rerouted through the crowded controller region they came out longer
+# than the wires that repair had been timed on, and setup at SS fell from
+# the repair's +10.0 ps to -175.8 ps after routing.
+proc flavour_only {old inst} {
+  lassign $old location master nets
+  set now [cell_state $inst]
+  if {[lindex $now 0] ne $location || [lindex $now 2] ne $nets} {
+    return 0
+  }
+  set pattern {_ASAP7_75t_(L|R|SL)$}
+  set new_master [$inst getMaster]
+  set old_master [[ord::get_db] findMaster $master]
+  return [expr {$old_master ne "NULL" && [regsub $pattern $master ""] eq [regsub $pattern [$new_master getName] ""] &&
+                [$old_master getWidth] == [$new_master getWidth] && [$old_master getHeight] == [$new_master getHeight]}]
+}
+
 set routed {}
+set flavour_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    continue
+  }
+  if {[dict exists $before $name] && [flavour_only [dict get $before $name] $inst]} {
+    incr flavour_swaps
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -377,79 +401,17 @@ foreach inst [$block getInsts] {
 }
 close $watch
 puts "eco: $pass pass, added $added, removed $removed, moved $moved, resized $resized against the base,\
-  nets to route [llength $rerouted]"
+  $flavour_swaps flavour swaps in this pass keep their wires, nets to route [llength $rerouted]"
 
-# ROUTING
-# Only the changed nets lose their wires and get new guides. The global
-# router follows changes only while it is incremental, and started before the
-# placement steps it crashed in -end_incremental (updateDirtyRoutes), so it
-# starts here and each changed net is marked by reconnecting one of its pins.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
-global_route -start_incremental
+# WIRES
+# The changed nets lose their wires here. They are routed by the router's
+# calls in sessions of their own (flow/eco_route.py with flow/route_call.tcl,
+# as in the base flow's repair rounds): in run R9, calls of the router made in
+# the session in which it had stopped on pin access (DRT-1231) stalled.
 foreach net $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/eco_grt.rpt
-
-# The router can stop on a pin without an access point (DRT-1231), whose
-# access the wires of its neighbours block. The nets of every cell within two
-# rows of that pin lose their wires, and the router runs again on their
-# guides.
-set attempts 0
-set window [to_dbu 2.16]
-while {1} {
-  incr attempts
-  if {![catch {detailed_route -output_drc $reports/eco_route.drc.rpt -verbose 1} message]} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-  if {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
-    set log [open $::env(ECO_LOG)]
-    lappend pins {*}[regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-    close $log
-  }
-  set nets {}
-  set failing {}
-  foreach {all pin} $pins {
-    lappend failing $pin
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-      set near [$other getBBox]
-      if {[$near xMax] < [$box xMin] - $window || [$near xMin] > [$box xMax] + $window ||
-          [$near yMax] < [$box yMin] - $window || [$near yMin] > [$box yMax] + $window} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
-  if {$attempts > 3 || ![dict size $nets]} {
-    error "detailed_route failed: $message"
-  }
-  dict for {name net} $nets {
-    odb::dbWire_destroy [$net getWire]
-    lappend rerouted $net
-  }
-  puts "eco: DRT-1231 on [lsort -unique $failing], wires of [dict size $nets] nets near it removed"
 }
 
 set handle [open $work/rerouted_$pass.txt w]
@@ -463,15 +425,14 @@ foreach file [glob $work/rerouted_*.txt] {
   }
   close $handle
 }
+# The nets that the router's calls release around a stop or a marker come on
+# top of these; the final count of rerouted nets compares the routed DEFs.
 set summary [open $reports/eco_changes.txt w]
 puts $summary "cells_added $added"
 puts $summary "cells_removed $removed"
 puts $summary "cells_moved $moved"
 puts $summary "cells_resized $resized"
-puts $summary "nets_rerouted [dict size $all]"
+puts $summary "nets_changed [dict size $all]"
 close $summary
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
 save_stage $::env(OUTPUT)

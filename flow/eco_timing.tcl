@@ -51,28 +51,31 @@ if {[llength $gap]} {
 # WATCHED PINS
 # Worst setup and hold slack through each load of a driver that the ECO
 # changed.
-if {[file exists $::env(WATCH)]} {
-  set handle [open $::env(WATCH)]
-  set pins {}
+# WATCH names one file or more; each must exist.
+set pins {}
+foreach watch_file $::env(WATCH) {
+  set handle [open $watch_file]
   foreach line [split [read $handle] "\n"] {
     set fields [split $line "\t"]
     if {[llength $fields] == 3} {
       dict set pins [lindex $fields 2] 1
+    } elseif {$line ne ""} {
+      error "$watch_file: line not understood: $line"
     }
   }
   close $handle
-  foreach name [dict keys $pins] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      puts $out "pin\t$name\t$corner\tmissing"
-      continue
-    }
-    set values {}
-    foreach side {max min} {
-      set path [lindex [find_timing_paths -through $pin -path_delay $side] 0]
-      lappend values [expr {$path eq "" ? "inf" : [get_property $path slack]}]
-    }
-    puts $out "pin\t$name\t$corner\t[join $values \t]"
+}
+foreach name [dict keys $pins] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts $out "pin\t$name\t$corner\tmissing"
+    continue
   }
+  set values {}
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -through $pin -path_delay $side] 0]
+    lappend values [expr {$path eq "" ? "inf" : [get_property $path slack]}]
+  }
+  puts $out "pin\t$name\t$corner\t[join $values \t]"
 }
 close $out

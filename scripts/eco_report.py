@@ -39,7 +39,9 @@ def ps(value):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--changes", required=True)
-    parser.add_argument("--drivers", required=True)
+    parser.add_argument("--nets", required=True)
+    parser.add_argument("--swaps", required=True, help="the flavour swap's summary")
+    parser.add_argument("--drivers", nargs="+", required=True)
     parser.add_argument("--reports", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--out", required=True)
@@ -47,6 +49,17 @@ def main():
 
     changes = dict(line.split() for line in Path(args.changes).read_text().splitlines() if line.strip())
     counts = {key: int(value) for key, value in changes.items()}
+    for line in Path(args.nets).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[0].startswith("nets_"):
+            counts[fields[0]] = int(fields[1])
+    swapped = [line.split()[-1] for line in Path(args.swaps).read_text().splitlines() if line.startswith("cells swapped")]
+    if len(swapped) != 1:
+        sys.exit(f"eco report: no count of swapped cells in {args.swaps}")
+    counts["cells_swapped"] = int(swapped[0])
+    for key in ("cells_added", "cells_removed", "cells_moved", "cells_resized", "nets_rerouted"):
+        if key not in counts:
+            sys.exit(f"eco report: no figure {key} in {args.changes} or {args.nets}")
     spent = counts["cells_added"] + counts["cells_moved"]
     lines = ["Barrier-rule ECO on the base routed database", "", "Changes"]
     lines += table([[key, value] for key, value in counts.items()] +
@@ -79,10 +92,11 @@ def main():
     lines += table(loop_rows, ["", "worst slack", "endpoint"])
 
     drivers = {}
-    for line in Path(args.drivers).read_text().splitlines():
-        fields = line.split("\t")
-        if len(fields) == 3:
-            drivers.setdefault((fields[0], fields[1]), []).append(fields[2])
+    for path in args.drivers:
+        for line in Path(path).read_text().splitlines():
+            fields = line.split("\t")
+            if len(fields) == 3:
+                drivers.setdefault((fields[0], fields[1]), []).append(fields[2])
     lines += ["", f"Drivers that the ECO resized or whose loads changed: {len(drivers)}",
               "Setup and hold slack of their other loads, func mode, before and after (ps)"]
     rows = []

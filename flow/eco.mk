@@ -69,7 +69,7 @@ ECO_VARS = $(LIB_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FILL_
            ROUTE_SETUP_MARGIN_PS ROUTE_HOLD_MARGIN_PS ECO_THREADS \
            ROUTE_DRT_PASSES ROUTE_DRT_CALLS ROUTE_RELEASE_UM ROUTE_ACCESS_REACH_UM
 ECO_SCRIPTS = flow/eco.tcl flow/eco_netlist.tcl flow/eco_map.tcl scripts/eco_patch.py scripts/eco_logic.py \
-              flow/eco_route.py flow/repair_rounds.py flow/route_call.tcl
+              flow/eco_route.py flow/eco_route_call.tcl flow/repair_rounds.py flow/route_call.tcl
 
 $(ECO_STAMPS)/5_1_eco.sha: $(ECO)/1_synth.v FORCE
 	@$(call stamp,$@,$(ECO_BASE) $(ECO_BASE_SPEF) $(ECO)/1_synth.v $(ECO_SCRIPTS) $(SETUP_INPUTS),$(ECO_VARS))

@@ -9,7 +9,20 @@ import shutil
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from repair_rounds import route  # noqa: E402
+import repair_rounds  # noqa: E402
+
+# The calls run flow/eco_route_call.tcl, which is flow/route_call.tcl with
+# global routing allowed to end with overflow.
+base_openroad = repair_rounds.openroad
+
+
+def eco_openroad(script, log, allowed=(0,), **env):
+    if script == "flow/route_call.tcl":
+        script = "flow/eco_route_call.tcl"
+    return base_openroad(script, log, allowed, **env)
+
+
+repair_rounds.openroad = eco_openroad
 
 
 def main():
@@ -24,7 +37,7 @@ def main():
     reports = pathlib.Path(os.environ["ECO_REPORTS"])
     logs.mkdir(parents=True, exist_ok=True)
     reports.mkdir(parents=True, exist_ok=True)
-    routed, calls = route(pathlib.Path(args.input), args.name, build, logs, reports)
+    routed, calls = repair_rounds.route(pathlib.Path(args.input), args.name, build, logs, reports)
     print(f"{args.name}: routed without violations in {calls} calls", flush=True)
     shutil.copyfile(routed, args.output + ".partial")
     os.replace(args.output + ".partial", args.output)

@@ -12,13 +12,24 @@
 # to 39 ps on each of the three failing endpoints, is added to the setup
 # uncertainty at the controller's registers while the pass repairs
 # (ECO_DRIFT_PS), so that the pass aims above the routed result.
-#
-# The setup is made where eco.tcl removes the fillers, after it has read the
-# constraints and the extraction and before it records any state.
-rename remove_fillers eco_remove_fillers
+# The setup is made at the pass's first setup repair, after repair_design has
+# mended slew and load on the extraction. Repair that builds buffer trees
+# from global routes stopped on R9's layout with RSZ-0074 (a route that
+# reaches one of a net's two loads), so setup repair here sizes, swaps
+# flavours and pins and clones gates, and inserts no buffer.
+rename repair_timing eco_repair_timing
+set ::eco_estimates 0
 
-proc remove_fillers {} {
-  eco_remove_fillers
+proc repair_timing {args} {
+  if {!$::eco_estimates && "-setup" in $args} {
+    set ::eco_estimates 1
+    eco_estimates
+    return [eco_repair_timing {*}$args -skip_buffering]
+  }
+  return [eco_repair_timing {*}$args]
+}
+
+proc eco_estimates {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment M2 0.45

@@ -95,21 +95,8 @@ $(ECO)/5_1_eco.spef: $(ECO)/5_1_eco.odb flow/extract.tcl
 	INPUT=$< SPEF=$@ REPORT_NAME=5_1_eco FLOW_REPORTS=$(ECO_REPORTS) \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_1_extract.log flow/extract.tcl
 
-# The repair pass times on global-routing estimates, with ECO_DRIFT_PS of
-# extra setup uncertainty at the controller's registers on top of the SDC's
-# ECO_SDC_UNCERTAINTY_PS (flow/eco_repair.tcl gives the measurement).
-ECO_DRIFT_PS           ?= 40
-ECO_SDC_UNCERTAINTY_PS ?= 30
-export ECO_DRIFT_PS ECO_SDC_UNCERTAINTY_PS
-
-$(ECO_STAMPS)/5_2_eco.sha: $(ECO)/5_1_eco.spef FORCE
-	@$(call stamp,$@,$(ECO)/5_1_eco.odb $(ECO)/5_1_eco.spef flow/eco_repair.tcl $(ECO_SCRIPTS) $(SETUP_INPUTS),$(ECO_VARS) ECO_DRIFT_PS ECO_SDC_UNCERTAINTY_PS)
-
-$(ECO)/5_2_eco_unrouted.odb: $(ECO_STAMPS)/5_2_eco.sha
-	INPUT=$(ECO)/5_1_eco.odb SPEF=$(ECO)/5_1_eco.spef OUTPUT=$@ ECO_PASS=repair ECO_NETLIST=$(ECO)/1_synth.v \
-	  ECO_WORK=$(ECO_WORK) ECO_REPORTS=$(ECO_REPORTS) ECO_LOG=$(ECO_LOGS)/5_2_eco.log \
-	  BASE_CHAINS=$(FLOW_REPORTS)/scan_chains.txt PYTHON=$(PYTHON) SYNTH_LIBS="$(SYNTH_LIBS)" \
-	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_2_eco.log flow/eco_repair.tcl
+$(ECO)/5_2_eco_unrouted.odb: $(ECO)/5_1_eco.spef
+	$(call eco_pass,$(ECO)/5_1_eco.odb,$(ECO)/5_1_eco.spef,$@,repair,5_2_eco)
 
 $(ECO)/5_eco.odb: $(ECO)/5_2_eco_unrouted.odb
 	$(call eco_route,$<,$@,5_2_eco)

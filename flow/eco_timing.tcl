@@ -30,9 +30,10 @@ foreach {check side} {setup max hold min} {
       set worst $slack
     }
   }
+  # With no failing endpoint, the worst slack over every path group: the
+  # first path that find_timing_paths returns is only its first group's.
   if {$worst eq ""} {
-    set path [lindex [find_timing_paths -path_delay $side] 0]
-    set worst [expr {$path eq "" ? "inf" : [get_property $path slack]}]
+    set worst [worst_slack -$side]
   }
   puts $out "summary\t$corner\t$check\t$worst\t$total\t[llength $paths]"
 }

@@ -362,12 +362,16 @@ Open items
 ----------
 
 The base revision is run R9 (``runs/r9_closure.rst``), signed off with
-SIGNOFF PASS; the tables above are generated from its final build, and its
-LEF, Liberty and SDC views are committed under ``views/base`` and compared
-with a fresh build by sign-off. What it leaves open:
+SIGNOFF PASS, and a build from a clean checkout (run R10) gave the same
+layout byte for byte; the tables above are generated from its final build,
+and its LEF, Liberty and SDC views are committed under ``views/base`` and
+compared with a fresh build by sign-off. What it leaves open:
 
-- The ECO revision has not been made on R9's layout, so it has no sign-off
-  and ``views/eco`` does not exist yet.
+- The ECO revision is not signed off. The ECO made on R9's layout
+  (``runs/r9_eco.rst``) misses setup by 133.8 ps at SS on three of the
+  controller's registers and the data slew limit on the controller's scan
+  enables, so ``views/eco`` does not exist yet and only the base revision
+  can be integrated. Release 1.0 has not been made.
 - The views of the ECO revision have not been built, so the equality of the
   two LEF abstracts is not yet checked.
 - The timing abstracts cover the func mode only. A top that times shift mode

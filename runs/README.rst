@@ -22,6 +22,8 @@ R6    9033e63   8       tree      -160.6         -5,124.1    0.0           not r
 R7    9033e63   8       detailed  -1.5 (tree)    -1.5 (tree) 0.0 (tree)    0        2,200 (router, stopped) 57,115 (tree) 59.7% (tree)
 R8    9033e63   8       round 1   -11.9 (routed) -41.9       -8.7          0        4 (router, stopped)     57,369        59.8%
 R9    387dae8   8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
+R9e   31b188b   6       sign-off  -133.8         -276.4      +4.1          0        0                       51,404 placed 59.9%
+R10   a924ff9   8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
 ===== ======= ======= ========= ============== =========== ============= ======== ======================= ============= ============
 
 - R1: `r1_first_placement.rst`.
@@ -41,3 +43,11 @@ R9    387dae8   8       sign-off  +7.6           0.0         +4.1          0    
   rounds, the flavour swap and the final stage of commit 387dae8, at eight
   threads; sign-off's figures, with
   the same conventions as R4. SIGNOFF PASS.
+- R9e: ``r9_eco.rst``. The barrier-rule ECO (``make eco``) on R9's layout,
+  at six threads: five tries, the row is the third, whose flow is the
+  committed one. Sign-off's figures of the ECO revision
+  (``signoff/cfgseq_eco.toml``): SIGNOFF FAIL on setup, data slew, the
+  frozen list and the record.
+- R10: ``r10_clean_build.rst``. The whole base flow from a clean checkout of
+  a924ff9 in an empty build folder, at eight threads: the same layout and
+  figures as R9, byte for byte. SIGNOFF PASS.

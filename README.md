@@ -22,23 +22,27 @@ host interfaces on the west edge and scan on the east edge.
 The base revision is **signed off**: `signoff run signoff/cfgseq.toml` gave
 **SIGNOFF PASS** (29 checks passed, none pending) on run R9's final layout,
 in func and shift at SS, TT and FF, with the locked outline goal met
-(`runs/r9_closure.rst`, flow at commit 387dae8, eight threads). `signoff/pending` is empty.
+(`runs/r9_closure.rst`, flow at commit 387dae8, eight threads).
 
-- R9 is R8's layout up to detailed routing (the same scripts and settings,
-  whose stamps match this commit's), then two repair rounds on extracted
-  wires, each routed clean in two router calls, a swap of eleven cells to
-  their SLVT flavour for the last 15.4 ps of setup, and the fill with decaps.
-  A whole build from a clean checkout repeats those stages at eight threads;
-  that whole build was not run in this session.
+- Run R10 built the base revision from a clean checkout of commit a924ff9 in
+  an empty build folder with `make` at the pinned eight threads (160 minutes
+  to the GDS): every stage report, the final DEF and the netlist equal R9's
+  byte for byte, and `make signoff` there gave SIGNOFF PASS with the same
+  figures (`runs/r10_clean_build.rst`; the lock check was not applicable
+  in that clone, which lay outside the project's folder). The own checks
+  passed 33 of 33 on that build.
 - The SRAM clock lead of the specification is reached on seven of ten SRAMs
   only; three tries at it are recorded, and hold repair covers the other
   inputs (hold +4.1 ps at FF at sign-off).
-- The barrier-rule ECO revision is **not signed off**. The ECO is scripted
-  (`make eco`) and was run on the rebuilt R5 layout (`runs/eco_trial.rst`),
-  not yet on R9's, so `views/eco` does not exist. The base revision's LEF,
-  Liberty and SDC views are committed under `views/base` and sign-off's
-  `rebuilt` check compares them with a fresh build. Release 1.0 has not been
-  made: it waits for the ECO revision's sign-off.
+- The barrier-rule ECO revision is **not signed off**. `make eco` on R9's
+  layout (`runs/r9_eco.rst`, run R9e) gives **SIGNOFF FAIL** of
+  `signoff/cfgseq_eco.toml`: setup -133.8 ps at SS on three registers of the
+  injection controller, data slew up to 0.40 ns on the controller's scan
+  enables, and the `[frozen]` list and the record left open. Its slack,
+  electrical, frozen and record items are listed in `signoff/pending` with
+  their reasons; 278 of the 300 cells of the ECO budget are used. The ECO's
+  views (`views/eco`) do not exist.
+- **Release 1.0 has not been made** (see Release below).
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%
@@ -50,7 +54,8 @@ report, a review or a failing test.
 ## Targets and results
 
 Sign-off figures of the base revision are from the whole `signoff run` of
-run R9 (RTL of c93ece2). The ECO revision has no sign-off figures yet; its
+run R9 (RTL of c93ece2), repeated exactly by R10 from a clean checkout. The
+ECO revision's column is sign-off's run on R9e's layout, which fails; its
 bench, coverage and mutants run in CI (98.7% and 100% of lines, 95.7% and
 97.5% of branches, 93.3% of mutants, base and ECO).
 
@@ -76,9 +81,30 @@ bench, coverage and mutants run in CI (98.7% and 100% of lines, 95.7% and
 | power | (reported) | 72.1 mW at TT, 1.37 mW leakage | R9 |
 | link latency | at most 4 cycles, 3 planned | 3 register stages on every pipe | R9, `make checks` |
 | coverage | 90% of lines and branches | 98.7% lines, 95.7% branches; mutants 93.3% | R9 |
-| sign-off | SIGNOFF PASS in every mode and corner | base: **SIGNOFF PASS**; ECO revision: not run | R9 |
+| sign-off | SIGNOFF PASS in every mode and corner | base: **SIGNOFF PASS** (R9, R10); ECO revision: **SIGNOFF FAIL** | R9, R10, R9e |
+
+ECO revision, sign-off on run R9e's layout (flow at commit 31b188b):
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup | as the base | -133.8 ps at SS in func, 3 endpoints, -276.4 ps in all (**missed**) | R9e |
+| hold | as the base | +4.1 ps at FF | R9e |
+| data slew | Liberty limits | 0.40 ns on 109 pins at SS against 0.32 (**missed**) | R9e |
+| clock slew | 60 ps at TT | 58.9 ps | R9e |
+| ECO size | at most 300 cells added or moved | 278 (249 added, 29 moved; 47 removed, 201 resized, 1,449 nets rerouted) | R9e |
+| equivalence | ECO netlist against the patched RTL | passed | R9e |
+| DRC, LVS, IR | as the base | passed; IR 2.03% | R9e |
 
 Run records are in `runs/`, with the table of runs in `runs/README.rst`.
+
+## Release
+
+Release 1.0 has not been made. It needs `signoff run --release` to pass on
+both `signoff/cfgseq.toml` and `signoff/cfgseq_eco.toml` from a clean
+checkout at the pinned thread counts, with nothing pending. The base
+revision meets that from a clean checkout (R10); the ECO revision fails
+sign-off (R9e) and has four items in `signoff/pending`, so the release run
+was not started.
 
 ## Building and testing
 

@@ -129,6 +129,18 @@ cells_removed 47, cells_resized 201 and nets_rerouted 1,449. The stage's own
 count of rerouted nets, by comparing the final DEFs, is 1,263 (with 303
 reconnected and 192 removed).
 
+The release bars
+----------------
+
+``signoff run --release`` of both configurations on R9's layout, from the
+project's folder (``r9/release.txt``, ``r9_eco/release.txt``)::
+
+    SIGNOFF PASS cfgseq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF FAIL cfgseq_eco (not signed off): 26 passed; failed: frozen, slack, electrical, record
+
+The release bars take no pending item, so the ECO revision's four stand as
+failures there.
+
 What is open
 ------------
 

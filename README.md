@@ -103,8 +103,12 @@ Release 1.0 has not been made. It needs `signoff run --release` to pass on
 both `signoff/cfgseq.toml` and `signoff/cfgseq_eco.toml` from a clean
 checkout at the pinned thread counts, with nothing pending. The base
 revision meets that from a clean checkout (R10); the ECO revision fails
-sign-off (R9e) and has four items in `signoff/pending`, so the release run
-was not started.
+sign-off (R9e) and has four items in `signoff/pending`. The release run of
+each configuration on R9's layout, from the project's folder with the
+files of commit 6330627, gave (`runs/r9/release.txt`, `runs/r9_eco/release.txt`):
+
+    SIGNOFF PASS cfgseq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF FAIL cfgseq_eco (not signed off): 26 passed; failed: frozen, slack, electrical, record
 
 ## Building and testing
 

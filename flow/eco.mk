@@ -11,6 +11,9 @@ ECO_REPORTS   = $(ECO)/reports
 ECO_BASE     ?= $(BUILD)/5_4_vt_swap.odb
 ECO_BASE_SPEF ?= $(BUILD)/5_3_repair.spef
 ECO_THREADS  ?= 6
+# ABC script that maps the patch's logic (flow/eco_map.tcl): for area, so that
+# the patch adds few cells.
+ECO_ABC_SCRIPT ?= +strash;dch,-f;map,-a;topo;dnsize
 # setup.tcl sets the thread count from THREADS, so the ECO sessions pass theirs.
 ECO_OPENROAD  = THREADS=$(ECO_THREADS) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 
@@ -66,15 +69,15 @@ eco-diff: $(ECO_REPORTS)/eco_controller.txt
 # The base database is read, never rebuilt from here: it is named in the
 # stamp, not as a prerequisite.
 ECO_VARS = $(LIB_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER FILL_CELLS \
-           ROUTE_SETUP_MARGIN_PS ROUTE_HOLD_MARGIN_PS ECO_THREADS \
-           ROUTE_DRT_PASSES ROUTE_DRT_CALLS ROUTE_RELEASE_UM ROUTE_ACCESS_REACH_UM
+           ROUTE_SETUP_MARGIN_PS ROUTE_HOLD_MARGIN_PS ROUTE_SLEW_MARGIN_PCT ECO_THREADS ECO_ABC_SCRIPT \
+           ROUTE_DRT_PASSES ROUTE_DRT_CALLS ROUTE_RELEASE_UM ROUTE_ACCESS_REACH_UM ECO_REPAIR_PASSES
 ECO_SCRIPTS = flow/eco.tcl flow/eco_netlist.tcl flow/eco_map.tcl scripts/eco_patch.py scripts/eco_logic.py \
               flow/eco_route.py flow/eco_route_call.tcl flow/repair_rounds.py flow/route_call.tcl
 
 $(ECO_STAMPS)/5_1_eco.sha: $(ECO)/1_synth.v FORCE
 	@$(call stamp,$@,$(ECO_BASE) $(ECO_BASE_SPEF) $(ECO)/1_synth.v $(ECO_SCRIPTS) $(SETUP_INPUTS),$(ECO_VARS))
 
-eco_pass = INPUT=$(1) SPEF=$(2) OUTPUT=$(3) ECO_PASS=$(4) ECO_NETLIST=$(ECO)/1_synth.v \
+eco_pass = INPUT=$(1) SPEF=$(2) OUTPUT=$(3) ECO_PASS=$(4) ECO_NETLIST=$(ECO)/1_synth.v PATCH_ABC_SCRIPT="$(ECO_ABC_SCRIPT)" \
 	  ECO_WORK=$(ECO_WORK) ECO_REPORTS=$(ECO_REPORTS) ECO_LOG=$(ECO_LOGS)/$(5).log \
 	  BASE_CHAINS=$(FLOW_REPORTS)/scan_chains.txt PYTHON=$(PYTHON) SYNTH_LIBS="$(SYNTH_LIBS)" \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/$(5).log flow/eco.tcl
@@ -95,27 +98,45 @@ $(ECO)/5_1_eco.spef: $(ECO)/5_1_eco.odb flow/extract.tcl
 	INPUT=$< SPEF=$@ REPORT_NAME=5_1_eco FLOW_REPORTS=$(ECO_REPORTS) \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_1_extract.log flow/extract.tcl
 
-$(ECO)/5_2_eco_unrouted.odb: $(ECO)/5_1_eco.spef
-	$(call eco_pass,$(ECO)/5_1_eco.odb,$(ECO)/5_1_eco.spef,$@,repair,5_2_eco)
+# Repair passes, each on the routed database and extraction of the pass
+# before: 5_2 on the patch pass's, 5_3 on 5_2's. A pass times the nets that
+# it edits without wires, and gains less once they are routed (R9e, try 3:
+# +5.2 ps in the repair pass's own view, -140.4 ps on its extraction), so the
+# second pass starts from what the first one's wires cost.
+ECO_REPAIR_PASSES ?= 2
+ECO_REPAIR_NUMBERS = $(wordlist 1,$(ECO_REPAIR_PASSES),2 3)
+ifneq ($(words $(ECO_REPAIR_NUMBERS)),$(ECO_REPAIR_PASSES))
+$(error ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES): one or two repair passes)
+endif
+ECO_LAST     = $(lastword $(ECO_REPAIR_NUMBERS))
+ECO_REPAIRED = $(ECO)/5_$(ECO_LAST)_eco.odb
 
-$(ECO)/5_eco.odb: $(ECO)/5_2_eco_unrouted.odb
-	$(call eco_route,$<,$@,5_2_eco)
+# eco_repair_rule,NUMBER,NUMBER OF THE PASS BEFORE
+define eco_repair_rule
+$(ECO)/5_$(1)_eco_unrouted.odb: $(ECO)/5_$(2)_eco.spef
+	$$(call eco_pass,$(ECO)/5_$(2)_eco.odb,$(ECO)/5_$(2)_eco.spef,$$@,repair$(1),5_$(1)_eco)
 
-$(ECO_REPORTS)/eco_changes.txt $(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/scan_chains.txt: $(ECO)/5_eco.odb ;
+$(ECO)/5_$(1)_eco.odb: $(ECO)/5_$(1)_eco_unrouted.odb
+	$$(call eco_route,$$<,$$@,5_$(1)_eco)
+
+$(ECO)/5_$(1)_eco.spef: $(ECO)/5_$(1)_eco.odb flow/extract.tcl
+	INPUT=$$< SPEF=$$@ REPORT_NAME=5_$(1)_eco FLOW_REPORTS=$(ECO_REPORTS) \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_$(1)_extract.log flow/extract.tcl
+endef
+$(eval $(call eco_repair_rule,2,1))
+$(eval $(call eco_repair_rule,3,2))
+
+$(ECO_REPORTS)/eco_changes.txt $(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/scan_chains.txt: $(ECO_REPAIRED) ;
 
 # LAST SETUP MISSES
-# As in the base flow: on the routed ECO's own extraction, cells on paths
+# As in the base flow: on the last repair pass's extraction, cells on paths
 # short of setup take a faster flavour of the same outline, and no wire moves.
 # Their loads join the watched pins.
-$(ECO)/5_eco.spef: $(ECO)/5_eco.odb flow/extract.tcl
-	INPUT=$< SPEF=$@ REPORT_NAME=5_eco FLOW_REPORTS=$(ECO_REPORTS) \
-	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_3_extract.log flow/extract.tcl
-
-$(ECO)/5_4_vt_swap.odb: $(ECO)/5_eco.spef flow/vt_swap.tcl flow/eco_swap_watch.tcl
-	INPUT=$(ECO)/5_eco.odb SPEF=$(ECO)/5_eco.spef VT_SWAP_STEP=choose VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt \
+$(ECO)/5_4_vt_swap.odb: $(ECO)/5_$(ECO_LAST)_eco.spef flow/vt_swap.tcl flow/eco_swap_watch.tcl
+	INPUT=$(ECO_REPAIRED) SPEF=$(ECO)/5_$(ECO_LAST)_eco.spef VT_SWAP_STEP=choose VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt \
 	  VT_SWAP_MARGIN_PS=$(VT_SWAP_MARGIN_PS) FLOW_REPORTS=$(ECO_REPORTS) \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_4_vt_choose.log flow/vt_swap.tcl
-	INPUT=$(ECO)/5_eco.odb VT_SWAP_STEP=apply VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt OUTPUT=$@.partial.odb \
+	INPUT=$(ECO_REPAIRED) VT_SWAP_STEP=apply VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt OUTPUT=$@.partial.odb \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_4_vt_apply.log flow/vt_swap.tcl
 	INPUT=$@.partial.odb VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt WATCH_OUT=$(ECO_REPORTS)/eco_swap_drivers.txt \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_4_vt_watch.log flow/eco_swap_watch.tcl

@@ -218,12 +218,15 @@ if {$pass eq "patch"} {
   unlock
   check_placement -verbose
 } else {
-  # The nets that the patch pass changed may be buffered again.
-  set handle [open $work/rerouted_patch.txt]
-  foreach name [split [string trim [read $handle]] "\n"] {
-    dict set touched $name 1
+  # The nets that the passes before changed may be buffered again.
+  file delete $work/rerouted_$pass.txt
+  foreach file [lsort [glob $work/rerouted_*.txt]] {
+    set handle [open $file]
+    foreach name [split [string trim [read $handle]] "\n"] {
+      dict set touched $name 1
+    }
+    close $handle
   }
-  close $handle
 }
 
 # TIMING REPAIR
@@ -267,8 +270,12 @@ proc release_nets {held} {
   }
 }
 
+# Slew and load keep the base repair rounds' margin, which covers the gap
+# between this extraction and sign-off's at the slow corner: the first ECO on
+# R9's layout, repaired without it, left 109 scan-enable pins at 0.40 ns
+# against 0.32 ns at sign-off.
 set held [hold_other_nets $touched]
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN_PCT) -cap_margin $::env(ROUTE_SLEW_MARGIN_PCT)
 release_nets $held
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN_PS) -repair_tns 100
 set held [hold_other_nets $touched]

@@ -18,6 +18,10 @@ HELD = {"port:scan_en": 0}
 ROUNDS = 30
 FANOUT_FOR_PLACING = 24
 LOAD_COST_UM = 2
+# One new buffer drives the scan enables of the new registers (see run_patch).
+SE_BUFFER = CONTROLLER + "/eco_se_buf"
+SE_NET = CONTROLLER + "/eco_se"
+SE_BUFFER_MASTER = "BUFx4f_ASAP7_75t_R"
 # The patch is mapped for few cells; repair then speeds up what needs it.
 AREA_SCRIPT = "+strash;dch,-f;map,-a;topo;dnsize"
 
@@ -782,6 +786,30 @@ def estimate_places(design, created, region, rounds=30):
     return places
 
 
+# SCAN ENABLE
+# The nets that carry the scan_en port through buffers alone.
+def scan_enable_nets(design, library):
+    start = design.inputs.get("scan_en")
+    if start is None:
+        raise SystemExit("eco: the database has no port scan_en")
+    nets = []
+    stack = [start]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        nets.append(net)
+        for cell_name, _ in design.loads.get(net, []):
+            if not cell_name:
+                continue
+            cell = design.cells[cell_name]
+            if library.is_buffer(cell.master):
+                stack += [out for pin, out in cell.pins.items() if cell.directions.get(pin) == "OUTPUT"]
+    return nets
+
+
 # REUSE
 # A cell that the sweep frees is taken for an added cell of the same master
 # where one is needed, so that it keeps its place and only its pins change.
@@ -980,7 +1008,41 @@ def run_patch(args):
         x, y = places[name]
         nearest = min(controller_flops, key=lambda cell: (abs(cell.x - x) + abs(cell.y - y), cell.name))
         extra.append(("connect", name, "CLK", nearest.pins["CLK"]))
-        extra.append(("connect", name, "SE", nearest.pins["SE"]))
+
+    # Scan enable of the new registers: one new buffer drives them all. A net
+    # that gains a pin loses all its wires; in the first runs on R9's layout
+    # the registers took the scan enable of their nearest controller register,
+    # on three scan-enable nets of 51 to 58 loads each, whose rerouted wires in
+    # the controller's crowded region doubled (net3043: 68.8 um to 141.6 um)
+    # and left the scan-enable pins downstream over the slew limit. The
+    # buffer's input is the net of the scan-enable buffer tree (from the port
+    # through buffers only, so of the port's polarity) driven nearest the new
+    # registers, each load counting LOAD_COST_UM.
+    if SE_BUFFER in original.cells or SE_NET in original.driver or SE_NET in original.loads:
+        raise SystemExit(f"eco: the database already has {SE_BUFFER} or {SE_NET}")
+    se_nets = scan_enable_nets(original, library)
+    if not se_nets:
+        raise SystemExit("eco: no net of the scan-enable tree in the database")
+    se_x = sum(places[name][0] for name in new_flop_names) // max(len(new_flop_names), 1)
+    se_y = sum(places[name][1] for name in new_flop_names) // max(len(new_flop_names), 1)
+
+    def se_cost(net):
+        driver = original.driver[net]
+        if not driver[0]:
+            return 1 << 40
+        cell = original.cells[driver[0]]
+        return abs(cell.x - se_x) + abs(cell.y - se_y) + LOAD_COST_UM * original.dbu * len(original.loads.get(net, []))
+
+    se_source = min(se_nets, key=lambda net: (se_cost(net), net))
+    extra.append(("net", SE_NET))
+    extra.append(("cell", SE_BUFFER, SE_BUFFER_MASTER))
+    extra.append(("connect", SE_BUFFER, "A", se_source))
+    extra.append(("connect", SE_BUFFER, "Y", SE_NET))
+    for name in new_flop_names:
+        extra.append(("connect", name, "SE", SE_NET))
+    places[SE_BUFFER] = (se_x, se_y)
+    print(f"eco: scan enable of the {len(new_flop_names)} new registers by {SE_BUFFER} from {se_source} "
+          f"({len(original.loads.get(se_source, []))} loads before)")
 
     # The new registers join the chain of the nearest controller register
     # that has a register after it, in a greedy path from there.

@@ -128,15 +128,44 @@ $(eval $(call eco_repair_rule,3,2))
 
 $(ECO_REPORTS)/eco_changes.txt $(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/scan_chains.txt: $(ECO_REPAIRED) ;
 
+# LOAD ISOLATION
+# On the last repair pass's routed database and extraction, drivers on the
+# worst setup path give their other loads to a new buffer, within what is left
+# of the ECO's budget (flow/eco_isolate.tcl). Stamped on its own, so that the
+# passes before keep theirs.
+ISOLATE_MAX    ?= 8
+ISOLATE_BUFFER ?= BUFx4f_ASAP7_75t_SL
+ISOLATE_VARS    = ECO_INSTANCES ISOLATE_MAX ISOLATE_BUFFER ROUTE_SETUP_MARGIN_PS ECO_THREADS
+ECO_ISOLATED    = $(ECO)/5_isolate.odb
+
+$(ECO_STAMPS)/5_isolate.sha: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@$(call stamp,$@,flow/eco_isolate.tcl $(SETUP_INPUTS),$(ISOLATE_VARS))
+
+$(ECO)/5_isolate_unrouted.odb: $(ECO_STAMPS)/5_isolate.sha $(ECO)/5_$(ECO_LAST)_eco.spef
+	INPUT=$(ECO_REPAIRED) SPEF=$(ECO)/5_$(ECO_LAST)_eco.spef OUTPUT=$@ ECO_CHANGES=$(ECO_REPORTS)/eco_changes.txt \
+	  ISOLATE_MAX=$(ISOLATE_MAX) ISOLATE_BUFFER=$(ISOLATE_BUFFER) ISOLATE_CELLS=$(ECO_REPORTS)/eco_isolate_cells.txt \
+	  ISOLATE_DRIVERS=$(ECO_REPORTS)/eco_isolate_drivers.txt ISOLATE_CHANGES=$(ECO_REPORTS)/eco_isolate_changes.txt \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_isolate.log flow/eco_isolate.tcl
+
+$(ECO_ISOLATED): $(ECO)/5_isolate_unrouted.odb
+	$(call eco_route,$<,$@,5_isolate)
+
+$(ECO)/5_isolate.spef: $(ECO_ISOLATED) flow/extract.tcl
+	INPUT=$< SPEF=$@ REPORT_NAME=5_isolate FLOW_REPORTS=$(ECO_REPORTS) \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_isolate_extract.log flow/extract.tcl
+
+$(ECO_REPORTS)/eco_isolate_cells.txt $(ECO_REPORTS)/eco_isolate_drivers.txt $(ECO_REPORTS)/eco_isolate_changes.txt: $(ECO_ISOLATED) ;
+
 # LAST SETUP MISSES
-# As in the base flow: on the last repair pass's extraction, cells on paths
+# As in the base flow: on the load isolation's extraction, cells on paths
 # short of setup take a faster flavour of the same outline, and no wire moves.
 # Their loads join the watched pins.
-$(ECO)/5_4_vt_swap.odb: $(ECO)/5_$(ECO_LAST)_eco.spef flow/vt_swap.tcl flow/eco_swap_watch.tcl
-	INPUT=$(ECO_REPAIRED) SPEF=$(ECO)/5_$(ECO_LAST)_eco.spef VT_SWAP_STEP=choose VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt \
+$(ECO)/5_4_vt_swap.odb: $(ECO)/5_isolate.spef flow/vt_swap.tcl flow/eco_swap_watch.tcl
+	INPUT=$(ECO_ISOLATED) SPEF=$(ECO)/5_isolate.spef VT_SWAP_STEP=choose VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt \
 	  VT_SWAP_MARGIN_PS=$(VT_SWAP_MARGIN_PS) FLOW_REPORTS=$(ECO_REPORTS) \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_4_vt_choose.log flow/vt_swap.tcl
-	INPUT=$(ECO_REPAIRED) VT_SWAP_STEP=apply VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt OUTPUT=$@.partial.odb \
+	INPUT=$(ECO_ISOLATED) VT_SWAP_STEP=apply VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt OUTPUT=$@.partial.odb \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_4_vt_apply.log flow/vt_swap.tcl
 	INPUT=$@.partial.odb VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt WATCH_OUT=$(ECO_REPORTS)/eco_swap_drivers.txt \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_4_vt_watch.log flow/eco_swap_watch.tcl
@@ -175,10 +204,11 @@ $(ECO)/6_final.spef: $(ECO)/6_final.odb flow/extract.tcl
 # timing_REVISION_MODE_CORNER.txt
 eco_field = $(word $(2),$(subst _, ,$(1)))
 
-$(ECO_REPORTS)/timing_%.txt: $(ECO)/6_final.spef $(ECO_REPORTS)/eco_swap_drivers.txt flow/eco_timing.tcl
+$(ECO_REPORTS)/timing_%.txt: $(ECO)/6_final.spef $(ECO_REPORTS)/eco_swap_drivers.txt $(ECO_REPORTS)/eco_isolate_drivers.txt \
+                             flow/eco_timing.tcl
 	INPUT=$(TIMING_INPUT_$(call eco_field,$*,1)) SPEF=$(TIMING_SPEF_$(call eco_field,$*,1)) \
 	  MODE_SDC=$(MODE_SDC_$(call eco_field,$*,2)) CORNER=$(call eco_field,$*,3) \
-	  CORNER_LIBS="$(CORNER_LIBS_$(call eco_field,$*,3))" WATCH="$(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/eco_swap_drivers.txt" TIMING_OUT=$@ \
+	  CORNER_LIBS="$(CORNER_LIBS_$(call eco_field,$*,3))" WATCH="$(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/eco_isolate_drivers.txt $(ECO_REPORTS)/eco_swap_drivers.txt" TIMING_OUT=$@ \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/timing_$*.log flow/eco_timing.tcl
 
 ECO_TIMING = $(foreach revision,base eco,$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
@@ -188,10 +218,11 @@ ECO_TIMING = $(foreach revision,base eco,$(foreach mode,$(ECO_MODES),$(foreach c
 $(ECO_REPORTS)/eco_nets.txt: $(ECO)/6_final.odb scripts/eco_nets.py
 	$(PYTHON) scripts/eco_nets.py --base $(BUILD)/6_final.def --eco $(ECO)/6_final.def --out $@
 
-$(ECO_REPORTS)/eco.txt: $(ECO_TIMING) $(ECO_REPORTS)/eco_changes.txt $(ECO_REPORTS)/eco_nets.txt scripts/eco_report.py
-	$(PYTHON) scripts/eco_report.py --changes $(ECO_REPORTS)/eco_changes.txt --nets $(ECO_REPORTS)/eco_nets.txt \
-	  --swaps $(ECO_REPORTS)/5_4_vt_swap.txt \
-	  --drivers $(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/eco_swap_drivers.txt --reports $(ECO_REPORTS) --modes $(ECO_MODES) --out $@
+$(ECO_REPORTS)/eco.txt: $(ECO_TIMING) $(ECO_REPORTS)/eco_changes.txt $(ECO_REPORTS)/eco_isolate_changes.txt \
+                        $(ECO_REPORTS)/eco_nets.txt scripts/eco_report.py
+	$(PYTHON) scripts/eco_report.py --changes $(ECO_REPORTS)/eco_changes.txt $(ECO_REPORTS)/eco_isolate_changes.txt \
+	  --nets $(ECO_REPORTS)/eco_nets.txt --swaps $(ECO_REPORTS)/5_4_vt_swap.txt \
+	  --drivers $(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/eco_isolate_drivers.txt $(ECO_REPORTS)/eco_swap_drivers.txt --reports $(ECO_REPORTS) --modes $(ECO_MODES) --out $@
 
 # SCAN SHIFT
 # The chain report of the ECO, with the longer chain, against its netlist, as

@@ -38,7 +38,8 @@ def ps(value):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--changes", required=True)
+    parser.add_argument("--changes", nargs="+", required=True,
+                        help="the repair passes' counts against the base, then each later stage's own, summed")
     parser.add_argument("--nets", required=True)
     parser.add_argument("--swaps", required=True, help="the flavour swap's summary")
     parser.add_argument("--drivers", nargs="+", required=True)
@@ -47,8 +48,15 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    changes = dict(line.split() for line in Path(args.changes).read_text().splitlines() if line.strip())
-    counts = {key: int(value) for key, value in changes.items()}
+    counts = {}
+    for path in args.changes:
+        for line in Path(path).read_text().splitlines():
+            if not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 2 or not fields[1].isdigit():
+                sys.exit(f"eco report: cannot read '{line}' in {path}")
+            counts[fields[0]] = counts.get(fields[0], 0) + int(fields[1])
     for line in Path(args.nets).read_text().splitlines():
         fields = line.split()
         if len(fields) == 2 and fields[0].startswith("nets_"):

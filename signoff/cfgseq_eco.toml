@@ -128,3 +128,19 @@ reason = "the ECO adds the 16 slot mask flops to the controller's clock leaf net
 figure = "eco_instances"
 value = "cells_added + cells_moved"
 max = 300
+
+# HAND-OFF VIEWS
+# The committed LEF, Liberty and SDC views of the ECO revision (make
+# views-commit REV=eco) equal the ones that make views REV=eco builds from the
+# ECO's final build.
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/views/eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/views/eco/*.lib"
+
+[[rebuilt]]
+committed = "views/eco/*.sdc"
+built = "build/views/eco/*.sdc"

@@ -367,12 +367,15 @@ layout byte for byte; the tables above are generated from its final build,
 and its LEF, Liberty and SDC views are committed under ``views/base`` and
 compared with a fresh build by sign-off. What it leaves open:
 
-- The ECO revision is not signed off. The ECO made on R9's layout
-  (``runs/r9_eco.rst``) misses setup by 133.8 ps at SS on three of the
-  controller's registers and the data slew limit on the controller's scan
-  enables, so ``views/eco`` does not exist yet and only the base revision
-  can be integrated. Release 1.0 has not been made.
-- The views of the ECO revision have not been built, so the equality of the
-  two LEF abstracts is not yet checked.
+- The ECO revision is not signed off. The ECO made on R9's layout by the
+  committed flow (run R9f, ``runs/r9f_eco.rst``) misses setup by 46.2 ps at
+  SS on two of the controller's registers, with the ECO's budget of 300
+  cells spent; every other sign-off item passes but its record. Its views
+  are committed under ``views/eco`` and compared with a fresh build by
+  sign-off, but only the base revision can be integrated for tape-out.
+  Release 1.0 hands over both, with these verdicts (README, Release).
+- The LEF abstracts of the two revisions were built from their final
+  databases; they were not compared with each other by a check of the
+  project.
 - The timing abstracts cover the func mode only. A top that times shift mode
   through the block has no abstract for it.

@@ -23,6 +23,7 @@ R7    9033e63   8       detailed  -1.5 (tree)    -1.5 (tree) 0.0 (tree)    0    
 R8    9033e63   8       round 1   -11.9 (routed) -41.9       -8.7          0        4 (router, stopped)     57,369        59.8%
 R9    387dae8   8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
 R9e   31b188b   6       sign-off  -133.8         -276.4      +4.1          0        0                       51,404 placed 59.9%
+R9f   2d35a65 6       sign-off  -46.2          -76.5       +4.1          0        0                       not counted   59.9%
 R10   a924ff9   8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
 ===== ======= ======= ========= ============== =========== ============= ======== ======================= ============= ============
 
@@ -48,6 +49,10 @@ R10   a924ff9   8       sign-off  +7.6           0.0         +4.1          0    
   committed one. Sign-off's figures of the ECO revision
   (``signoff/cfgseq_eco.toml``): SIGNOFF FAIL on setup, data slew, the
   frozen list and the record.
+- R9f: ``r9f_eco.rst``. The ECO on R9's layout again, at six threads, three
+  tries; the row is the eighth, the committed flow (scan-enable buffer, two
+  repair passes, load isolation). Sign-off's figures: setup missed, every
+  other item passes but the record.
 - R10: ``r10_clean_build.rst``. The whole base flow from a clean checkout of
   a924ff9 in an empty build folder, at eight threads: the same layout and
   figures as R9, byte for byte. SIGNOFF PASS.

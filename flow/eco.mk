@@ -135,7 +135,10 @@ $(ECO_REPORTS)/eco_changes.txt $(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/sca
 # passes before keep theirs.
 ISOLATE_MAX    ?= 8
 ISOLATE_BUFFER ?= BUFx4f_ASAP7_75t_SL
-ISOLATE_VARS    = ECO_INSTANCES ISOLATE_MAX ISOLATE_BUFFER ROUTE_SETUP_MARGIN_PS ECO_THREADS
+# Routed wire of R9f's isolation nets over the kit's estimate on their pins'
+# half-perimeter (flow/eco_isolate.tcl).
+ISOLATE_WIRE_FACTOR ?= 2.26
+ISOLATE_VARS    = ECO_INSTANCES ISOLATE_MAX ISOLATE_BUFFER ISOLATE_WIRE_FACTOR ROUTE_SETUP_MARGIN_PS ECO_THREADS
 ECO_ISOLATED    = $(ECO)/5_isolate.odb
 
 $(ECO_STAMPS)/5_isolate.sha: FORCE
@@ -144,7 +147,8 @@ $(ECO_STAMPS)/5_isolate.sha: FORCE
 
 $(ECO)/5_isolate_unrouted.odb: $(ECO_STAMPS)/5_isolate.sha $(ECO)/5_$(ECO_LAST)_eco.spef
 	INPUT=$(ECO_REPAIRED) SPEF=$(ECO)/5_$(ECO_LAST)_eco.spef OUTPUT=$@ ECO_CHANGES=$(ECO_REPORTS)/eco_changes.txt \
-	  ISOLATE_MAX=$(ISOLATE_MAX) ISOLATE_BUFFER=$(ISOLATE_BUFFER) ISOLATE_CELLS=$(ECO_REPORTS)/eco_isolate_cells.txt \
+	  ISOLATE_MAX=$(ISOLATE_MAX) ISOLATE_BUFFER=$(ISOLATE_BUFFER) ISOLATE_WIRE_FACTOR=$(ISOLATE_WIRE_FACTOR) \
+	  ISOLATE_CELLS=$(ECO_REPORTS)/eco_isolate_cells.txt \
 	  ISOLATE_DRIVERS=$(ECO_REPORTS)/eco_isolate_drivers.txt ISOLATE_CHANGES=$(ECO_REPORTS)/eco_isolate_changes.txt \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_isolate.log flow/eco_isolate.tcl
 
@@ -159,19 +163,51 @@ $(ECO_REPORTS)/eco_isolate_cells.txt $(ECO_REPORTS)/eco_isolate_drivers.txt $(EC
 
 # LAST SETUP MISSES
 # As in the base flow: on the load isolation's extraction, cells on paths
-# short of setup take a faster flavour of the same outline, and no wire moves.
-# Their loads join the watched pins.
-$(ECO)/5_4_vt_swap.odb: $(ECO)/5_isolate.spef flow/vt_swap.tcl flow/eco_swap_watch.tcl
-	INPUT=$(ECO_ISOLATED) SPEF=$(ECO)/5_isolate.spef VT_SWAP_STEP=choose VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt \
-	  VT_SWAP_MARGIN_PS=$(VT_SWAP_MARGIN_PS) FLOW_REPORTS=$(ECO_REPORTS) \
-	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_4_vt_choose.log flow/vt_swap.tcl
-	INPUT=$(ECO_ISOLATED) VT_SWAP_STEP=apply VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt OUTPUT=$@.partial.odb \
-	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_4_vt_apply.log flow/vt_swap.tcl
-	INPUT=$@.partial.odb VT_SWAP_LIST=$(ECO_REPORTS)/5_4_vt_swaps.txt WATCH_OUT=$(ECO_REPORTS)/eco_swap_drivers.txt \
-	  $(ECO_OPENROAD) -log $(ECO_LOGS)/5_4_vt_watch.log flow/eco_swap_watch.tcl
+# short of setup take a faster flavour of the same outline, and no wire moves
+# (flow/vt_swap.tcl). The ECO's swap may also take the scan flops' SDFHx1 to
+# another flavour; the base rounds' DONT_USE_CELLS keeps every SDF* cell from
+# repair, since synthesis maps to DFFHQN and the floorplan swaps each to SDFH.
+# On R9f's final layout, barrier_slot[4] and barrier_slot[0] (SDFHx1 in LVT)
+# started the two failing paths; in their SLVT flavour setup went from -46.2
+# to -17.2 ps. Then the registers that end paths still short of setup take
+# their SLVT flavour where that pays and keeps hold
+# (flow/eco_endpoint_swap.tcl). The swapped cells' loads join the watched pins.
+ECO_SWAP_DONT_USE ?= $(filter-out SDF*,$(DONT_USE_CELLS)) SDFL* SDFHx2* SDFHx3* SDFHx4*
+
+$(ECO_STAMPS)/swap.sha: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@$(call stamp,$@,flow/vt_swap.tcl flow/eco_swap_watch.tcl $(SETUP_INPUTS),ECO_SWAP_DONT_USE VT_SWAP_MARGIN_PS ECO_THREADS)
+
+$(ECO_STAMPS)/endpoint.sha: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@$(call stamp,$@,flow/eco_endpoint_swap.tcl flow/eco_swap_watch.tcl $(SETUP_INPUTS),VT_SWAP_MARGIN_PS ROUTE_HOLD_MARGIN_PS ECO_THREADS)
+
+# The swap's choice in a session of its own, then the swaps on the database as
+# it was, then the swapped cells' loads.
+$(ECO)/5_4_flavour.odb: $(ECO)/5_isolate.spef $(ECO_STAMPS)/swap.sha
+	@mkdir -p $(ECO_REPORTS)/swap
+	INPUT=$(ECO_ISOLATED) SPEF=$(ECO)/5_isolate.spef VT_SWAP_STEP=choose VT_SWAP_LIST=$(ECO_REPORTS)/swap/swaps.txt \
+	  VT_SWAP_MARGIN_PS=$(VT_SWAP_MARGIN_PS) FLOW_REPORTS=$(ECO_REPORTS)/swap DONT_USE_CELLS="$(ECO_SWAP_DONT_USE)" \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/swap_choose.log flow/vt_swap.tcl
+	INPUT=$(ECO_ISOLATED) VT_SWAP_STEP=apply VT_SWAP_LIST=$(ECO_REPORTS)/swap/swaps.txt OUTPUT=$@.partial.odb \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/swap_apply.log flow/vt_swap.tcl
+	INPUT=$@.partial.odb VT_SWAP_LIST=$(ECO_REPORTS)/swap/swaps.txt WATCH_OUT=$(ECO_REPORTS)/swap/drivers.txt \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/swap_watch.log flow/eco_swap_watch.tcl
 	mv $@.partial.odb $@
 
-$(ECO_REPORTS)/5_4_vt_swap.txt $(ECO_REPORTS)/eco_swap_drivers.txt: $(ECO)/5_4_vt_swap.odb ;
+$(ECO)/5_4_vt_swap.odb: $(ECO)/5_4_flavour.odb $(ECO_STAMPS)/endpoint.sha
+	@mkdir -p $(ECO_REPORTS)/endpoint
+	INPUT=$< SPEF=$(ECO)/5_isolate.spef VT_SWAP_MARGIN_PS=$(VT_SWAP_MARGIN_PS) ROUTE_HOLD_MARGIN_PS=$(ROUTE_HOLD_MARGIN_PS) \
+	  ENDPOINT_SUMMARY=$(ECO_REPORTS)/endpoint/5_4_vt_swap.txt ENDPOINT_LIST=$(ECO_REPORTS)/endpoint/swaps.txt \
+	  OUTPUT=$@.partial.odb $(ECO_OPENROAD) -log $(ECO_LOGS)/endpoint_swap.log flow/eco_endpoint_swap.tcl
+	INPUT=$@.partial.odb VT_SWAP_LIST=$(ECO_REPORTS)/endpoint/swaps.txt WATCH_OUT=$(ECO_REPORTS)/endpoint/drivers.txt \
+	  $(ECO_OPENROAD) -log $(ECO_LOGS)/endpoint_watch.log flow/eco_swap_watch.tcl
+	mv $@.partial.odb $@
+
+ECO_SWAPS = $(foreach step,swap endpoint,$(ECO_REPORTS)/$(step)/5_4_vt_swap.txt)
+ECO_SWAP_DRIVERS = $(foreach step,swap endpoint,$(ECO_REPORTS)/$(step)/drivers.txt)
+$(ECO_REPORTS)/swap/5_4_vt_swap.txt $(ECO_REPORTS)/swap/drivers.txt: $(ECO)/5_4_flavour.odb ;
+$(ECO_REPORTS)/endpoint/5_4_vt_swap.txt $(ECO_REPORTS)/endpoint/drivers.txt: $(ECO)/5_4_vt_swap.odb ;
 
 # FINAL VIEWS
 # The base flow's scripts, on the ECO database.
@@ -204,11 +240,11 @@ $(ECO)/6_final.spef: $(ECO)/6_final.odb flow/extract.tcl
 # timing_REVISION_MODE_CORNER.txt
 eco_field = $(word $(2),$(subst _, ,$(1)))
 
-$(ECO_REPORTS)/timing_%.txt: $(ECO)/6_final.spef $(ECO_REPORTS)/eco_swap_drivers.txt $(ECO_REPORTS)/eco_isolate_drivers.txt \
+$(ECO_REPORTS)/timing_%.txt: $(ECO)/6_final.spef $(ECO_SWAP_DRIVERS) $(ECO_REPORTS)/eco_isolate_drivers.txt \
                              flow/eco_timing.tcl
 	INPUT=$(TIMING_INPUT_$(call eco_field,$*,1)) SPEF=$(TIMING_SPEF_$(call eco_field,$*,1)) \
 	  MODE_SDC=$(MODE_SDC_$(call eco_field,$*,2)) CORNER=$(call eco_field,$*,3) \
-	  CORNER_LIBS="$(CORNER_LIBS_$(call eco_field,$*,3))" WATCH="$(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/eco_isolate_drivers.txt $(ECO_REPORTS)/eco_swap_drivers.txt" TIMING_OUT=$@ \
+	  CORNER_LIBS="$(CORNER_LIBS_$(call eco_field,$*,3))" WATCH="$(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/eco_isolate_drivers.txt $(ECO_SWAP_DRIVERS)" TIMING_OUT=$@ \
 	  $(ECO_OPENROAD) -log $(ECO_LOGS)/timing_$*.log flow/eco_timing.tcl
 
 ECO_TIMING = $(foreach revision,base eco,$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
@@ -218,11 +254,11 @@ ECO_TIMING = $(foreach revision,base eco,$(foreach mode,$(ECO_MODES),$(foreach c
 $(ECO_REPORTS)/eco_nets.txt: $(ECO)/6_final.odb scripts/eco_nets.py
 	$(PYTHON) scripts/eco_nets.py --base $(BUILD)/6_final.def --eco $(ECO)/6_final.def --out $@
 
-$(ECO_REPORTS)/eco.txt: $(ECO_TIMING) $(ECO_REPORTS)/eco_changes.txt $(ECO_REPORTS)/eco_isolate_changes.txt \
+$(ECO_REPORTS)/eco.txt: $(ECO_TIMING) $(ECO_REPORTS)/eco_changes.txt $(ECO_REPORTS)/eco_isolate_changes.txt $(ECO_SWAPS) \
                         $(ECO_REPORTS)/eco_nets.txt scripts/eco_report.py
 	$(PYTHON) scripts/eco_report.py --changes $(ECO_REPORTS)/eco_changes.txt $(ECO_REPORTS)/eco_isolate_changes.txt \
-	  --nets $(ECO_REPORTS)/eco_nets.txt --swaps $(ECO_REPORTS)/5_4_vt_swap.txt \
-	  --drivers $(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/eco_isolate_drivers.txt $(ECO_REPORTS)/eco_swap_drivers.txt --reports $(ECO_REPORTS) --modes $(ECO_MODES) --out $@
+	  --nets $(ECO_REPORTS)/eco_nets.txt --swaps $(ECO_SWAPS) \
+	  --drivers $(ECO_REPORTS)/eco_drivers.txt $(ECO_REPORTS)/eco_isolate_drivers.txt $(ECO_SWAP_DRIVERS) --reports $(ECO_REPORTS) --modes $(ECO_MODES) --out $@
 
 # SCAN SHIFT
 # The chain report of the ECO, with the longer chain, against its netlist, as

@@ -11,19 +11,34 @@
 # an OAI21x1, the largest of its kind, with six loads (100 ps, 225 ps of slew).
 #
 # A candidate is kept only if the block's worst setup slack at the slow
-# corner gets better, timed with the extraction for every net that the edit
-# leaves alone and the pins' load for the two nets that it changes; it is
-# undone otherwise. Edits stop at the ECO's budget of added and moved cells
-# (ECO_INSTANCES, less what the passes before used, from ECO_CHANGES), at
-# ISOLATE_MAX, or once the worst slack reaches ROUTE_SETUP_MARGIN_PS. Every
+# corner gets better; it is undone otherwise. Nets that the edit leaves alone
+# are timed with the extraction. The driver's net keeps its extracted wire,
+# now serving fewer loads. The buffer's new net has no wire yet: it gets the
+# kit's wire capacitance per micron over the net's half-perimeter, times
+# ISOLATE_WIRE_FACTOR. Timed by its pins alone, as in run R9f, the isolation
+# counted +12.0 ps and came out at -77.1 ps once routed; the ten nets of its
+# five buffers were routed at 0.9 to 4.4 times (2.26 in all) that wire.
+# Edits stop at the ECO's budget of added and moved cells (ECO_INSTANCES, less
+# what the passes before used, from ECO_CHANGES), at ISOLATE_MAX, or once the
+# worst slack reaches ROUTE_SETUP_MARGIN_PS. Every
 # other cell stays LOCKED where it is; the changed nets lose their wires and
 # are routed by flow/eco_route.py.
 source [file join [file dirname [info script]] setup.tcl]
 load_stage $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
+# The extraction. A trial that is undone leaves its driver's net with less
+# than its extracted wire: reconnected, its loads hung on the net without
+# their wire (on R9f's repair pass 2, one undone trial on _1371_/Y took 13 ps
+# off the net's arrival and 27 ps off its slew). Each trial is therefore
+# followed by a new reading of the extraction, and run R9f's isolation, which
+# had none, counted on nets that it had tried and undone: +12.0 ps in its
+# view, -77.1 ps once routed.
+proc read_extraction {} {
+  read_spef -corner slow $::env(SPEF)
+  read_spef -corner fast $::env(SPEF)
+}
+read_extraction
 remove_fillers
 
 set block [ord::get_db_block]
@@ -52,6 +67,31 @@ set group [$block findGroup inject_ctrl]
 # Worst setup slack of the block, in ps.
 proc worst {} {
   return [worst_slack -max]
+}
+
+# The kit's signal wire capacitance, from F/m to fF/um.
+set wire_cap_per_um [expr {[est::wire_signal_capacitance [sta::cmd_scene]] * 1e9}]
+if {$wire_cap_per_um <= 0} {
+  error "no signal wire capacitance from the kit's RC"
+}
+
+# Estimated wire capacitance of a net (fF), from its pins' half-perimeter.
+proc wire_estimate {net} {
+  global wire_cap_per_um
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                           [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  return [expr {$length * $wire_cap_per_um * $::env(ISOLATE_WIRE_FACTOR)}]
 }
 
 proc iterm_name {iterm} {
@@ -86,6 +126,7 @@ proc isolate {driver_iterm keep name} {
     $iterm connect $new_net
   }
   [$buffer findITerm Y] connect $new_net
+  set_load [wire_estimate $new_net] [get_nets [$new_net getName]]
   return [list $buffer $new_net $net $moved]
 }
 
@@ -148,6 +189,7 @@ while {[llength $kept] < $limit && [worst] < $margin} {
     set edit [isolate $iterm $next_iterm $name]
     set slack [worst]
     undo $edit
+    read_extraction
     if {$slack > $best_slack} {
       set best $candidate
       set best_slack $slack

@@ -41,7 +41,7 @@ def main():
     parser.add_argument("--changes", nargs="+", required=True,
                         help="the repair passes' counts against the base, then each later stage's own, summed")
     parser.add_argument("--nets", required=True)
-    parser.add_argument("--swaps", required=True, help="the flavour swap's summary")
+    parser.add_argument("--swaps", nargs="+", required=True, help="the flavour swaps' summaries, summed")
     parser.add_argument("--drivers", nargs="+", required=True)
     parser.add_argument("--reports", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
@@ -61,10 +61,12 @@ def main():
         fields = line.split()
         if len(fields) == 2 and fields[0].startswith("nets_"):
             counts[fields[0]] = int(fields[1])
-    swapped = [line.split()[-1] for line in Path(args.swaps).read_text().splitlines() if line.startswith("cells swapped")]
-    if len(swapped) != 1:
-        sys.exit(f"eco report: no count of swapped cells in {args.swaps}")
-    counts["cells_swapped"] = int(swapped[0])
+    counts["cells_swapped"] = 0
+    for path in args.swaps:
+        swapped = [line.split()[-1] for line in Path(path).read_text().splitlines() if line.startswith("cells swapped")]
+        if len(swapped) != 1 or not swapped[0].isdigit():
+            sys.exit(f"eco report: no count of swapped cells in {path}")
+        counts["cells_swapped"] += int(swapped[0])
     for key in ("cells_added", "cells_removed", "cells_moved", "cells_resized", "nets_rerouted"):
         if key not in counts:
             sys.exit(f"eco report: no figure {key} in {args.changes} or {args.nets}")

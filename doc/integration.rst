@@ -367,13 +367,12 @@ layout byte for byte; the tables above are generated from its final build,
 and its LEF, Liberty and SDC views are committed under ``views/base`` and
 compared with a fresh build by sign-off. What it leaves open:
 
-- The ECO revision is not signed off. The ECO made on R9's layout by the
-  committed flow (run R9f, ``runs/r9f_eco.rst``) misses setup by 46.2 ps at
-  SS on two of the controller's registers, with the ECO's budget of 300
-  cells spent; every other sign-off item passes but its record. Its views
-  are committed under ``views/eco`` and compared with a fresh build by
-  sign-off, but only the base revision can be integrated for tape-out.
-  Release 1.0 hands over both, with these verdicts (README, Release).
+- The ECO revision is signed off: the ECO made on R9's layout by the
+  committed flow (run R9g, ``runs/r9g_eco.rst``) gives SIGNOFF PASS of its
+  configuration, with setup +5.9 ps at SS and all 300 cells of the ECO's
+  budget used. Its views are committed under ``views/eco`` and compared
+  with a fresh build by sign-off. Release 1.0 hands over both revisions
+  (README, Release).
 - The LEF abstracts of the two revisions were built from their final
   databases; they were not compared with each other by a check of the
   project.

@@ -24,6 +24,7 @@ R8    9033e63   8       round 1   -11.9 (routed) -41.9       -8.7          0    
 R9    387dae8   8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
 R9e   31b188b   6       sign-off  -133.8         -276.4      +4.1          0        0                       51,404 placed 59.9%
 R9f   2d35a65 6       sign-off  -46.2          -76.5       +4.1          0        0                       not counted   59.9%
+R9g   51e8a6b 6       sign-off  +5.9           0.0         +4.1          0        0                       not counted   59.9%
 R10   a924ff9   8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
 ===== ======= ======= ========= ============== =========== ============= ======== ======================= ============= ============
 
@@ -53,6 +54,10 @@ R10   a924ff9   8       sign-off  +7.6           0.0         +4.1          0    
   tries; the row is the eighth, the committed flow (scan-enable buffer, two
   repair passes, load isolation). Sign-off's figures: setup missed, every
   other item passes but the record.
+- R9g: ``r9g_eco.rst``. The ECO on R9's layout a third time, at six threads,
+  four tries; the row is the twelfth, the committed flow (scan flops in the
+  last flavour swap, the isolation's view mended). Its first three passes
+  are R9f's, unchanged. Sign-off's figures: SIGNOFF PASS.
 - R10: ``r10_clean_build.rst``. The whole base flow from a clean checkout of
   a924ff9 in an empty build folder, at eight threads: the same layout and
   figures as R9, byte for byte. SIGNOFF PASS.

@@ -101,3 +101,7 @@ What is open
 - Not tried: restructuring the patch's logic on the barrier-slot cone by
   hand, and spreading the controller with a new base placement, which would
   change the signed-off base revision.
+
+Run R9g (``r9g_eco.rst``) took up from here: with the scan flops in the
+flavour swap and the isolation's view mended, the ECO met setup and passed
+sign-off.

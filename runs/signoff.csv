@@ -13,3 +13,18 @@ cfgseq,setup_slack_ns,0.007554
 cfgseq,synth_cells,43415
 cfgseq,timed_endpoints,64174
 cfgseq,wire_length_um,407436
+cfgseq_eco,bench_flits_per_cycle,0.996109
+cfgseq_eco,cell_area_um2,9359.4
+cfgseq_eco,core_area_um2,39363.7
+cfgseq_eco,die_area_um2,41200
+cfgseq_eco,eco_instances,300
+cfgseq_eco,excepted_endpoints,2374
+cfgseq_eco,exceptions,16
+cfgseq_eco,hold_slack_ns,0.004082
+cfgseq_eco,max_delays_ns,11
+cfgseq_eco,period_ns,1
+cfgseq_eco,power_mw,72.147
+cfgseq_eco,setup_slack_ns,0.005931
+cfgseq_eco,synth_cells,43752
+cfgseq_eco,timed_endpoints,64238
+cfgseq_eco,wire_length_um,415767

@@ -34,17 +34,14 @@ in func and shift at SS, TT and FF, with the locked outline goal met
 - The SRAM clock lead of the specification is reached on seven of ten SRAMs
   only; three tries at it are recorded, and hold repair covers the other
   inputs (hold +4.1 ps at FF at sign-off).
-- The barrier-rule ECO revision is **not signed off**. `make eco` on R9's
-  layout (run R9f, `runs/r9f_eco.rst`, flow of commit 2d35a65) gives
-  **SIGNOFF OPEN** of `signoff/cfgseq_eco.toml`, 28 passed: setup misses by
-  46.2 ps at SS on two registers of the injection controller, with all 300
-  cells of the ECO budget used, and no record row; both items are in
-  `signoff/pending` with their reasons. Data slew, the `[frozen]` list,
-  equivalence, LVS, DRC, IR and the budget pass. Its views are in
-  `views/eco`, marked as views of a layout that is not signed off. The first
-  ECO run (R9e, `runs/r9_eco.rst`) missed setup by 133.8 ps.
-- **Release 1.0** is named below, with the verdicts of its release runs:
-  the base revision passes, the ECO revision fails on setup and its record.
+- The barrier-rule ECO revision is **signed off**: `make eco` on R9's
+  layout (run R9g, `runs/r9g_eco.rst`, flow of commit 51e8a6b, six threads)
+  gives **SIGNOFF PASS** of `signoff/cfgseq_eco.toml` in func and shift at
+  SS, TT and FF, with setup +5.9 ps at SS, hold +4.1 ps at FF and all 300
+  cells of the ECO budget used. Its views are in `views/eco`. The earlier
+  ECO runs missed setup by 133.8 ps (R9e, `runs/r9_eco.rst`) and 46.2 ps
+  (R9f, `runs/r9f_eco.rst`).
+- **Release 1.0** is named below, with the verdicts of its release runs.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%
@@ -57,7 +54,7 @@ report, a review or a failing test.
 
 Sign-off figures of the base revision are from the whole `signoff run` of
 run R9 (RTL of c93ece2), repeated exactly by R10 from a clean checkout. The
-ECO revision's table is sign-off's run on R9f's layout, which misses setup; its
+ECO revision's table is sign-off's run on R9g's layout; its
 bench, coverage and mutants run in CI (98.7% and 100% of lines, 95.7% and
 97.5% of branches, 93.3% of mutants, base and ECO).
 
@@ -83,22 +80,22 @@ bench, coverage and mutants run in CI (98.7% and 100% of lines, 95.7% and
 | power | (reported) | 72.1 mW at TT, 1.37 mW leakage | R9 |
 | link latency | at most 4 cycles, 3 planned | 3 register stages on every pipe | R9, `make checks` |
 | coverage | 90% of lines and branches | 98.7% lines, 95.7% branches; mutants 93.3% | R9 |
-| sign-off | SIGNOFF PASS in every mode and corner | base: **SIGNOFF PASS** (R9, R10); ECO revision: **not signed off** (setup) | R9, R10, R9f |
+| sign-off | SIGNOFF PASS in every mode and corner | base: **SIGNOFF PASS** (R9, R10); ECO revision: **SIGNOFF PASS** | R9, R10, R9g |
 
-ECO revision, sign-off on run R9f's layout (flow at commit 2d35a65; R9e for
-the first run):
+ECO revision, sign-off on run R9g's layout (flow at commit 51e8a6b; R9e and
+R9f for the earlier runs):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | as the base | -46.2 ps at SS in func, 2 endpoints, -76.5 ps in all (**missed**; R9e: -133.8) | R9f |
-| hold | as the base | +4.1 ps at FF | R9f |
-| data slew and load | Liberty limits | no pin over at any corner (R9e: 0.40 ns on 109 pins) | R9f |
-| clock slew | 60 ps at TT | passed | R9f |
-| ECO size | at most 300 cells added or moved | 300 (268 added, 32 moved; 47 removed, 170 resized, 1,311 nets rerouted) | R9f |
-| frozen layout | only the mask flops and the moved cells change | passed, 16 flops and 79 moved or removed cells listed | R9f |
-| equivalence | ECO netlist against the patched RTL | passed | R9f |
-| DRC, LVS, IR | as the base | passed | R9f |
-| views | LEF, Liberty, SDC rebuilt equal | passed (`views/eco`) | R9f |
+| setup | as the base | +5.9 ps at SS in func (R9f: -46.2, R9e: -133.8) | R9g |
+| hold | as the base | +4.1 ps at FF | R9g |
+| data slew and load | Liberty limits | no pin over at any corner (R9e: 0.40 ns on 109 pins) | R9g |
+| clock slew | 60 ps at TT | passed | R9g |
+| ECO size | at most 300 cells added or moved | 300 (268 added, 32 moved; 47 removed, 170 resized, 30 flavour swaps, 1,311 nets rerouted) | R9g |
+| frozen layout | only the mask flops and the moved cells change | passed, 16 flops and 79 moved or removed cells listed | R9g |
+| equivalence | ECO netlist against the patched RTL | passed | R9g |
+| DRC, LVS, IR | as the base | passed | R9g |
+| views | LEF, Liberty, SDC rebuilt equal | passed (`views/eco`) | R9g |
 
 Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 

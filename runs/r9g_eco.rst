@@ -117,6 +117,17 @@ Figures: cells_added 268, cells_moved 32, cells_removed 47, cells_resized
 170, cells_swapped 30 (flavour only), 1,311 nets rerouted (final DEFs
 compared).
 
+Release run
+-----------
+
+``signoff run signoff/cfgseq_eco.toml -D base=build/r9 -D flow=build/ecoB2
+--release -j 6`` at commit 94b8ed7 (``r9g_eco/release.txt``)::
+
+    SIGNOFF PASS cfgseq_eco: 31 passed; not applicable: antenna, levels, faults
+
+The base revision's release run at the same commit, on R9's layout
+(``r9/release.txt``): SIGNOFF PASS, 30 passed.
+
 What is left
 ------------
 

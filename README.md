@@ -41,7 +41,7 @@ in func and shift at SS, TT and FF, with the locked outline goal met
   cells of the ECO budget used. Its views are in `views/eco`. The earlier
   ECO runs missed setup by 133.8 ps (R9e, `runs/r9_eco.rst`) and 46.2 ps
   (R9f, `runs/r9f_eco.rst`).
-- **Release 1.0** is named below, with the verdicts of its release runs.
+- **Release 1.0** is named below: both revisions pass their release runs.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%
@@ -102,22 +102,21 @@ Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 ## Release
 
 **Release 1.0** is the commit that adds this section (tag `v1.0`); its
-design, flow, sign-off and view files are those of commit b3efafc. Both
-revisions are handed over with the verdicts of their release runs,
-`signoff run --release`, made from the project's folder at that commit on
-R9's layout (base) and R9f's layout (ECO), six sign-off jobs
-(`runs/r9/release.txt`, `runs/r9f_eco/release.txt`):
+design, flow, sign-off and view files are those of commit 94b8ed7. Both
+revisions are handed over signed off. Their release runs,
+`signoff run --release`, were made from the project's folder at that commit
+on R9's layout (base, `-D flow=build/r9`) and R9g's layout (ECO,
+`-D base=build/r9 -D flow=build/ecoB2`), six sign-off jobs each
+(`runs/r9/release.txt`, `runs/r9g_eco/release.txt`):
 
     SIGNOFF PASS cfgseq: 30 passed; not applicable: frozen, antenna, levels, faults
-    SIGNOFF FAIL cfgseq_eco (not signed off): 29 passed; failed: slack, record; not applicable: antenna, levels, faults
+    SIGNOFF PASS cfgseq_eco: 31 passed; not applicable: antenna, levels, faults
 
-The base revision is signed off, and a clean checkout rebuilds its layout
-byte for byte (R10). The ECO revision is not: its setup miss of 46.2 ps at
-SS has stood through eight forms of the ECO (`runs/r9_eco.rst`,
-`runs/r9f_eco.rst`), and the record row needs a passing run. Both stay in
-`signoff/pending` with what limits them; the release bars take no pending
-item, so they stand as failures there. A top must not use the ECO
-revision's views (`views/eco`) for tape-out until that item is closed.
+Nothing is pending. The base revision's layout is rebuilt byte for byte from
+a clean checkout (R10); the ECO revision's was built once (R9g), from R9's
+layout, with its first three passes taken over from R9f's build (the same
+inputs). An earlier naming of release 1.0, at commit d9b6a9f, handed the ECO
+revision over unsigned (setup -46.2 ps); this one replaces it.
 
 ## Building and testing
 

@@ -117,6 +117,14 @@ Figures: cells_added 268, cells_moved 32, cells_removed 47, cells_resized
 170, cells_swapped 30 (flavour only), 1,311 nets rerouted (final DEFs
 compared).
 
+Layout
+------
+
+``r9g_eco/6_final.png`` is the routed GDS of R9g (``flow/gds_image.py`` with
+``IMAGE_GDS=build/ecoB2/6_final.gds``, the command of ``make image``): R9's
+layout with the ECO's cells in the controller's region in the centre
+channel, whose wiring stands out as the dark block below the middle.
+
 Release run
 -----------
 

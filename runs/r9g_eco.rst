@@ -136,6 +136,17 @@ Release run
 The base revision's release run at the same commit, on R9's layout
 (``r9/release.txt``): SIGNOFF PASS, 30 passed.
 
+Clean rebuild
+-------------
+
+``make eco BUILD=build/r9 ECO=build/eco_clean ECO_WORK=build/eco_clean_work``
+at commit 18b174b, at six threads, in empty folders: the patch pass and both
+repair passes gave the same timing reports as R9f's (R9g's first three
+passes), the isolation chose the same five buffers, and the final DEF, the
+final netlist, the swap list and the final timing report equal R9g's byte
+for byte. Its reports after the final stage (the twelve timing sessions and
+``eco.txt``) had not run when this record was written.
+
 What is left
 ------------
 

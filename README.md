@@ -113,9 +113,9 @@ on R9's layout (base, `-D flow=build/r9`) and R9g's layout (ECO,
     SIGNOFF PASS cfgseq_eco: 31 passed; not applicable: antenna, levels, faults
 
 Nothing is pending. The base revision's layout is rebuilt byte for byte from
-a clean checkout (R10); the ECO revision's was built once (R9g), from R9's
-layout, with its first three passes taken over from R9f's build (the same
-inputs). An earlier naming of release 1.0, at commit d9b6a9f, handed the ECO
+a clean checkout (R10); the ECO revision's, built from R9's layout in R9g,
+is rebuilt byte for byte by `make eco` in empty folders (final DEF and
+netlist compared, `runs/r9g_eco.rst`). An earlier naming of release 1.0, at commit d9b6a9f, handed the ECO
 revision over unsigned (setup -46.2 ps); this one replaces it.
 
 ## Building and testing

@@ -1,4 +1,4 @@
-include flow/config.mk
+include flow/config.mk flow/spares.mk
 
 DESIGN_JSON ?= design.json
 DESIGN_TOP  ?= cfgseq
@@ -25,6 +25,7 @@ export PLACE_DENSITY TAP_DISTANCE_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLO
 export SETUP_MARGIN_PS HOLD_MARGIN_PS SRAM_CLOCK_LEAD_PS
 export CLOCK_LEAF_SLEW_PS PORT_REGISTER_OFFSET_PS ROUTE_SETUP_MARGIN_PS ROUTE_HOLD_MARGIN_PS
 export FUNC_SDC
+export SPARE_TIE SPARE_POOL SPARE_GATES_PER_TIE SPARE_FLOPS_PER_TIE SPARE_FLOOR SPARE_FLOOR_AREA_UM2
 export FLOW_REPORTS = $(BUILD)/reports
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -40,7 +41,7 @@ PDN_VARS      = PDN_FOLLOW_WIDTH PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_P
 PLACE_VARS    = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN_PS HOLD_MARGIN_PS
 CLOCK_VARS    = SRAM_CLOCK_LEAD_PS CLOCK_BUFFERS MIN_CLOCK_LAYER
 
-.PHONY: all synth scan floorplan place cts route final image image-place ci cases model test early check-floorplan check-cases signoff clean-flow FORCE
+.PHONY: all synth scan floorplan place cts route final spare image image-place ci cases model test early check-floorplan check-cases signoff clean-flow FORCE
 FORCE:
 
 all: place
@@ -50,6 +51,30 @@ scan: $(BUILD)/2_1_scan.odb
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
+
+# SPARE BASE
+# SPARES=1 builds the spare base in a folder of its own. It takes the base
+# build's netlist and floorplan, which its inputs equal, and places the spares
+# before global placement.
+SPARES      ?= 0
+SPARE_SHARED ?= build/flow
+SPARE_VARS   = SPARE_TIE SPARE_POOL SPARE_GATES_PER_TIE SPARE_FLOPS_PER_TIE SPARE_FLOOR SPARE_FLOOR_AREA_UM2
+
+ifeq ($(SPARES),1)
+PLACE_START = $(BUILD)/2_4_spares.odb
+
+$(BUILD)/1_synth.v $(BUILD)/2_floorplan.odb: $(BUILD)/%: $(SPARE_SHARED)/%
+	@mkdir -p $(@D) $(LOGS) $(FLOW_REPORTS)
+	cp $< $@.partial
+	mv $@.partial $@
+
+$(STAMPS)/2_4_spares.sha: $(BUILD)/2_floorplan.odb FORCE
+	@$(call stamp,$@,$< flow/spares.tcl $(SETUP_INPUTS),$(SPARE_VARS))
+
+$(BUILD)/2_4_spares.odb: $(STAMPS)/2_4_spares.sha
+	INPUT=$(BUILD)/2_floorplan.odb OUTPUT=$@ $(OPENROAD) -log $(LOGS)/2_4_spares.log flow/spares.tcl
+else
+PLACE_START = $(BUILD)/2_floorplan.odb
 
 # SYNTHESIS
 $(STAMPS)/1_synth.sha: FORCE
@@ -82,12 +107,14 @@ $(STAMPS)/2_floorplan.sha: $(BUILD)/2_2_floorplan.odb FORCE
 $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha
 	INPUT=$(BUILD)/2_2_floorplan.odb OUTPUT=$@ $(OPENROAD) -log $(LOGS)/2_3_pdn.log flow/pdn.tcl
 
+endif
+
 # PLACEMENT
-$(STAMPS)/3_1_global.sha: $(BUILD)/2_floorplan.odb FORCE
+$(STAMPS)/3_1_global.sha: $(PLACE_START) FORCE
 	@$(call stamp,$@,$< flow/global_place.tcl $(SETUP_INPUTS),$(PLACE_VARS))
 
 $(BUILD)/3_1_global.odb: $(STAMPS)/3_1_global.sha
-	PLACE_PASS=initial INPUT=$(BUILD)/2_floorplan.odb OUTPUT=$@ \
+	PLACE_PASS=initial INPUT=$(PLACE_START) OUTPUT=$@ \
 	  $(OPENROAD) -log $(LOGS)/3_1_global.log flow/global_place.tcl
 
 $(STAMPS)/3_2_chains.sha: $(BUILD)/3_1_global.odb FORCE
@@ -186,6 +213,11 @@ $(BUILD)/6_final.odb: $(STAMPS)/6_final.sha
 
 route: $(BUILD)/5_3_repair.odb
 final: $(BUILD)/6_final.odb
+
+# The spare base to its final views, after the base floorplan that it shares.
+spare:
+	$(MAKE) --no-print-directory floorplan
+	$(MAKE) --no-print-directory SPARES=1 BUILD=$(SPARE_BUILD) THREADS=$(SPARE_THREADS) $(SPARE_BUILD)/1_synth.v final
 
 # PICTURES
 IMAGE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)

@@ -66,7 +66,7 @@ proc clock_domain {inst} {
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
     set domain($inst) [clock_domain $inst]
   }

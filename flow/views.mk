@@ -1,9 +1,11 @@
 # HAND-OFF VIEWS
-# The views of REV (base or eco) come from that revision's final build, which
+# The views of REV (base, eco, spare or metal) come from that revision's final build, which
 # these rules never start, so its final stage must be built first.
 REV ?= base
 VIEWS_SOURCE_base = $(BUILD)
 VIEWS_SOURCE_eco  = $(ECO)
+VIEWS_SOURCE_spare = $(SPARE_BUILD)
+VIEWS_SOURCE_metal = $(METAL)
 VIEWS_SOURCE     ?= $(VIEWS_SOURCE_$(REV))
 VIEWS_DATABASE   ?= $(VIEWS_SOURCE)/6_final.odb
 VIEWS_NETLIST    ?= $(VIEWS_SOURCE)/6_final.v
@@ -14,7 +16,7 @@ VIEWS_COMMITTED  ?= views/$(REV)
 VIEWS_THREADS    ?= 4
 
 ifeq ($(VIEWS_SOURCE),)
-$(error REV=$(REV) is neither base nor eco)
+$(error REV=$(REV) is not base, eco, spare or metal)
 endif
 
 # CORNERS

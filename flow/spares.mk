@@ -1,0 +1,20 @@
+# SPARE CELLS
+# The spare base's cells for late changes. The pool is the barrier-rule change
+# mapped on the base netlist, by type, with half as much again; its gates are
+# in SLVT for the injection loop, its flops and the scan-enable buffer in the
+# first flavour. The floor is one small cluster for each 400 um2 of rows.
+SPARE_TIE = TIELOx1_ASAP7_75t_$(PRIMARY_TAG)
+SPARE_POOL = SDFHx1_ASAP7_75t_L:24 BUFx8_ASAP7_75t_L:1 \
+  INVx1_ASAP7_75t_SL:24 NAND2x1_ASAP7_75t_SL:60 NOR2x1_ASAP7_75t_SL:48 AND2x2_ASAP7_75t_SL:48 \
+  OR2x2_ASAP7_75t_SL:36 AOI22x1_ASAP7_75t_SL:48 AO22x1_ASAP7_75t_SL:24 AO21x1_ASAP7_75t_SL:24 \
+  AOI21x1_ASAP7_75t_SL:12 OAI21x1_ASAP7_75t_SL:12 AO32x1_ASAP7_75t_SL:24 NAND3x1_ASAP7_75t_SL:24 \
+  AND3x1_ASAP7_75t_SL:12 AND4x1_ASAP7_75t_SL:12 OR4x1_ASAP7_75t_SL:6 BUFx2_ASAP7_75t_SL:12
+SPARE_GATES_PER_TIE = 16
+SPARE_FLOPS_PER_TIE = 4
+SPARE_FLOOR = SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L \
+  AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L BUFx2_ASAP7_75t_L
+SPARE_FLOOR_AREA_UM2 = 400
+
+# The spare base runs beside the base at a count of its own.
+SPARE_BUILD ?= build/spare
+SPARE_THREADS = 7

@@ -1102,9 +1102,28 @@ def run_patch(args):
 # CHECK
 # The database as written against the netlist: the controller's registers
 # and outputs by SAT, every register of the block by simulation.
+def rename_cells(design, names):
+    for old_name, new_name in names.items():
+        cell = design.cells.pop(old_name, None)
+        if cell is None or new_name in design.cells:
+            raise SystemExit(f"eco check: cannot rename {old_name} to {new_name}")
+        cell.name = new_name
+        design.cells[new_name] = cell
+        for pin, net in cell.pins.items():
+            if cell.directions[pin] == "OUTPUT":
+                design.driver[net] = (new_name, pin)
+            else:
+                design.loads[net] = [(new_name if entry == (old_name, pin) else entry[0], entry[1])
+                                     for entry in design.loads[net]]
+
+
 def run_check(args):
     library = eco_logic.Library(args.liberty)
     old = eco_logic.from_dump(args.dump, library)
+    # Registers that sit in cells of other names (the metal-only change's
+    # spare flops) are compared under their register's name.
+    if args.names:
+        rename_cells(old, dict(line.split("\t") for line in Path(args.names).read_text().splitlines() if line))
     new = eco_logic.from_verilog(args.netlist, library)
     boundary = [(new.resolve(name), old_net) for name, old_net in controller_boundary(args.netlist, old)]
     prefix = CONTROLLER + "/"
@@ -1140,6 +1159,7 @@ def main():
         each = sub.add_parser(command)
         each.add_argument("--dump", required=True)
         each.add_argument("--netlist", required=True)
+    sub.choices["check"].add_argument("--names", help="cell and register name, a tab apart, one a line")
     patch = sub.choices["patch"]
     patch.add_argument("--chains", required=True)
     patch.add_argument("--chains-out", required=True)

@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--title", default="Barrier-rule ECO on the base routed database")
     args = parser.parse_args()
 
     counts = {}
@@ -71,7 +72,7 @@ def main():
         if key not in counts:
             sys.exit(f"eco report: no figure {key} in {args.changes} or {args.nets}")
     spent = counts["cells_added"] + counts["cells_moved"]
-    lines = ["Barrier-rule ECO on the base routed database", "", "Changes"]
+    lines = [args.title, "", "Changes"]
     lines += table([[key, value] for key, value in counts.items()] +
                    [["added or moved, against the budget of 300", f"{spent} ({'within' if spent <= BUDGET else 'OVER'})"]],
                    ["figure", "value"])

@@ -188,16 +188,32 @@ $(STAMPS)/5_3_repair.sha: $(BUILD)/5_route.odb FORCE
 $(BUILD)/5_3_repair.odb: $(STAMPS)/5_3_repair.sha
 	$(PYTHON) flow/repair_rounds.py --input $(BUILD)/5_route.odb --output $@ --rounds $(ROUTE_REPAIR_ROUNDS)
 
+# TRIAL SWAPS
+# The spare base takes the flavours that the metal-only change's trial named
+# (flow/metal_trial_swaps.txt) before its last swap.
+ifeq ($(SPARES),1)
+TRIAL_SWAPS   = flow/metal_trial_swaps.txt
+VT_SWAP_START = $(BUILD)/5_3_trial.odb
+
+$(STAMPS)/5_3_trial.sha: $(BUILD)/5_3_repair.odb FORCE
+	@$(call stamp,$@,$< flow/trial_swaps.tcl $(TRIAL_SWAPS) $(SETUP_INPUTS))
+
+$(BUILD)/5_3_trial.odb: $(STAMPS)/5_3_trial.sha
+	INPUT=$(BUILD)/5_3_repair.odb TRIAL_SWAPS=$(TRIAL_SWAPS) OUTPUT=$@ $(OPENROAD) -log $(LOGS)/5_3_trial.log flow/trial_swaps.tcl
+else
+VT_SWAP_START = $(BUILD)/5_3_repair.odb
+endif
+
 # LAST SETUP MISSES
 # Cells on the paths that the last round leaves short of setup take a faster
 # flavour of the same outline, on the round's own extraction; no wire moves.
-$(STAMPS)/5_4_vt_swap.sha: $(BUILD)/5_3_repair.odb FORCE
+$(STAMPS)/5_4_vt_swap.sha: $(VT_SWAP_START) FORCE
 	@$(call stamp,$@,$< $(BUILD)/5_3_repair.spef flow/vt_swap.tcl $(SETUP_INPUTS),VT_SWAP_MARGIN_PS)
 
 $(BUILD)/5_4_vt_swap.odb: $(STAMPS)/5_4_vt_swap.sha
-	INPUT=$(BUILD)/5_3_repair.odb SPEF=$(BUILD)/5_3_repair.spef VT_SWAP_STEP=choose VT_SWAP_LIST=$(FLOW_REPORTS)/5_4_vt_swaps.txt \
+	INPUT=$(VT_SWAP_START) SPEF=$(BUILD)/5_3_repair.spef VT_SWAP_STEP=choose VT_SWAP_LIST=$(FLOW_REPORTS)/5_4_vt_swaps.txt \
 	  VT_SWAP_MARGIN_PS=$(VT_SWAP_MARGIN_PS) $(OPENROAD) -log $(LOGS)/5_4_vt_choose.log flow/vt_swap.tcl
-	INPUT=$(BUILD)/5_3_repair.odb VT_SWAP_STEP=apply VT_SWAP_LIST=$(FLOW_REPORTS)/5_4_vt_swaps.txt OUTPUT=$@ \
+	INPUT=$(VT_SWAP_START) VT_SWAP_STEP=apply VT_SWAP_LIST=$(FLOW_REPORTS)/5_4_vt_swaps.txt OUTPUT=$@ \
 	  $(OPENROAD) -log $(LOGS)/5_4_vt_apply.log flow/vt_swap.tcl
 
 # FINAL VIEWS

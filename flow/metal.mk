@@ -12,12 +12,12 @@ METAL_BASE    ?= $(SPARE_BUILD)/6_final.odb
 METAL_CHANGE  ?= eco/metal/change.txt
 METAL_THREADS ?= 6
 METAL_OPENROAD = THREADS=$(METAL_THREADS) openroad -no_init -no_splash -threads $(METAL_THREADS) -exit
-METAL_SCRIPTS  = flow/eco_metal.tcl flow/eco_netlist.tcl scripts/metal_patch.py scripts/eco_patch.py \
+METAL_SCRIPTS  = flow/eco_metal.tcl flow/metal_apply.tcl flow/eco_netlist.tcl scripts/metal_patch.py scripts/eco_patch.py \
                  scripts/eco_logic.py flow/eco_route.py flow/eco_route_call.tcl flow/repair_rounds.py flow/route_call.tcl
 METAL_VARS     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_DRT_PASSES ROUTE_DRT_CALLS \
                  ROUTE_RELEASE_UM ROUTE_ACCESS_REACH_UM METAL_THREADS
 
-.PHONY: metal
+.PHONY: metal metal-trial metal-scan-sim
 
 # The netlist of the patched RTL is the ECO revision's.
 $(METAL)/1_synth.v: $(ECO)/1_synth.v
@@ -40,6 +40,23 @@ $(METAL)/5_1_metal_unrouted.odb: $(METAL_STAMPS)/5_1_metal.sha
 $(METAL)/5_1_metal.odb: $(METAL)/5_1_metal_unrouted.odb
 	THREADS=$(METAL_THREADS) ECO_REPORTS=$(METAL_REPORTS) \
 	  $(PYTHON) flow/eco_route.py --input $< --output $@ --name 5_1_metal
+
+# TRIAL
+# The change on the spare base's tree database, on placement estimates: the
+# timing of the changed paths at SS, and the base cells on them that a faster
+# flavour of the same outline speeds up (flow/metal_trial.tcl). Its list of
+# swaps is committed as flow/metal_trial_swaps.txt, which the spare base's
+# flow applies before its last swap.
+TRIAL_BASE      ?= $(SPARE_BUILD)/4_cts.odb
+TRIAL           ?= build/metal_trial
+TRIAL_MARGIN_PS ?= 10
+
+metal-trial: $(METAL)/1_synth.v
+	@mkdir -p $(TRIAL)/reports $(TRIAL)/logs
+	INPUT=$(TRIAL_BASE) METAL_WORK=$(TRIAL)/work METAL_REPORTS=$(TRIAL)/reports TRIAL_MARGIN_PS=$(TRIAL_MARGIN_PS) \
+	  METAL_CHANGE=$(METAL_CHANGE) METAL_SYNTH=$(SPARE_BUILD)/1_synth.v \
+	  BASE_CHAINS=$(SPARE_BUILD)/reports/scan_chains.txt PYTHON=$(PYTHON) \
+	  $(METAL_OPENROAD) -log $(TRIAL)/logs/trial.log flow/metal_trial.tcl
 
 # FINAL VIEWS
 # The base flow's final stage, whose fill finds no gap to fill.

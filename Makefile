@@ -349,4 +349,4 @@ own-check-faults:
 	  --database $(CHECK_DATABASE) --chains $(FLOW_REPORTS)/scan_chains.txt
 
 # ECO REVISION AND HAND-OFF VIEWS
-include eco/rtl.mk flow/eco.mk flow/metal.mk flow/views.mk
+include eco/rtl.mk eco/metal.mk flow/eco.mk flow/metal.mk flow/views.mk

@@ -950,6 +950,84 @@ SLVT comes only from timing repair on paths that still miss. It was 0.4% of
 the instances at placement in run R1, against the specification's limit of
 25%.
 
+Spare cells
+-----------
+
+The spare base (``cfgseq_spare``) is the base revision with spare cells, so
+that a late change can be made in metal and via layers alone. Every spare is
+an ordinary kit cell of the row height. The flow places the spares after the
+floorplan and before global placement, FIRM, so that placement, the clock
+tree and routing work around them. Each cluster is one strip in a row with a
+site between cells, led by its own ``TIELOx1_ASAP7_75t_L``, which ties every
+input of the cluster (clock, data, scan input and scan enable of its flops
+too). Outputs are left open. Spares and tie nets are marked do not touch,
+which keeps them out of timing repair and buffer removal, fill only takes
+the free sites, and the scan stitching leaves out every cell named
+``spare_*``.
+
+Controller pool
+~~~~~~~~~~~~~~~
+
+The pool lies in the centre channel inside the controller's region, in 34
+clusters spread evenly up the channel, and its flop clusters stand at even
+intervals among the gate clusters. It covers the whole barrier-rule change on
+the base netlist's own nets: the 16 mask flops, the mask load at allocation,
+the pass rule, the done bits, the slot release and order, the acknowledge test
+with the mask and the token choice, and one strong buffer for the mask flops'
+scan enable. We counted the change by function before its gate-level form was
+derived, and sized each type at half as much again. The gates are in SLVT,
+since the change lies on the one-cycle injection loop and a metal-only change
+cannot swap a flavour. The flops and the buffer are in LVT, the flavour of
+every flop and clock-tree cell.
+
+========================= ======= ===== ============= ==============
+cell                      flavour pool  change,       change,
+                                        counted       derived
+========================= ======= ===== ============= ==============
+``SDFHx1``                LVT     24    16            16
+``BUFx8``                 LVT     1     1             1
+``INVx1``                 SLVT    24    16            16
+``NAND2x1``               SLVT    60    40            39
+``NOR2x1``                SLVT    48    32            26
+``AND2x2``                SLVT    48    32            32
+``OR2x2``                 SLVT    36    24            24
+``AOI22x1``               SLVT    48    32            32
+``AO22x1``                SLVT    24    16            8
+``AO21x1``                SLVT    24    16            16
+``AOI21x1``               SLVT    12    8             8
+``OAI21x1``               SLVT    12    8             0
+``AO32x1``                SLVT    24    16            16
+``NAND3x1``               SLVT    24    16            16
+``AND3x1``                SLVT    12    8             8
+``AND4x1``                SLVT    12    8             4
+``OR4x1``                 SLVT    6     4             1
+``BUFx2``                 SLVT    12    8             0
+gates and flops                   451   301           263
+tie cells                 LVT     34
+========================= ======= ===== ============= ==============
+
+The derived column is the gate-level form of the change written for the
+metal-only revision (*Metal-only barrier-rule change*, Derivation), which
+stays within two thirds of every type.
+
+Floor
+~~~~~
+
+Small clusters elsewhere cover an unplanned fix anywhere in the block. Each
+holds ``SDFHx1``, ``NAND2x1``, ``NOR2x1``, ``INVx1``, ``AOI21x1``, ``OAI21x1``
+and ``BUFx2``, all in LVT, and its tie. There is one cluster for each 400 um2
+of standard-cell rows. The rows outside the SRAMs cover 23,565.9 um2, which
+gives 59 clusters. They are taken at even steps from the points of a 20 um
+grid that lie on rows outside the centre channel.
+
+Count
+~~~~~
+
+The pool holds 451 cells and 34 ties, and the floor 59 clusters of 8, so the
+spare base has 957 spares. Against the 51,202 placed instances of the base
+(run R9), they come to 957 / (51,202 + 957) = 1.8 %, under the 2 % that we
+allow for spares. The count of the spare base itself is in its run record.
+
 Port drivers and loads
 ----------------------
 

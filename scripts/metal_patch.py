@@ -77,17 +77,53 @@ def main():
     module = modules.get("cfgseq_inject_ctrl")
     if module is None:
         raise SystemExit(f"metal: no module cfgseq_inject_ctrl in {args.synth}")
-    port_readers = {}
+    top = netlist.top_module(modules)
+    outer = next((item for item in top.instances if item.name == CONTROLLER), None)
+    if outer is None:
+        raise SystemExit(f"metal: no instance {CONTROLLER} in {args.synth}")
+    port_nets = {}
+    for pin, bits in outer.pins.items():
+        for inner, bit in zip(module.bits(pin), bits):
+            port_nets[netlist.bit_name(inner)] = netlist.bit_name(bit)
     port_drivers = {}
     for instance in module.instances:
         for pin, bits in instance.pins.items():
             for bit in bits:
                 if bit[0] in module.directions:
                     key = netlist.bit_name(bit)
-                    if module.directions[bit[0]] == "input":
-                        port_readers.setdefault(key, []).append((plain(instance.name), pin))
-                    elif pin in ("Y", "QN", "Q", "CON", "SN"):
+                    if module.directions[bit[0]] == "output" and pin in ("Y", "QN", "Q", "CON", "SN"):
                         port_drivers[key] = (plain(instance.name), pin)
+
+    # Drivers in the flat base netlist, to find a net of the netlist in the
+    # database by its driver's output pin. Buffers that the flow removed are
+    # passed through to their input's driver.
+    flat = netlist.flatten(modules, top)
+    flat_driver = {}
+    flat_cells = {}
+    for instance in flat.instances:
+        flat_cells[plain(instance.name)] = instance
+        outputs = library.cell(instance.master).outputs if instance.master in library.cells else {}
+        for pin, bits in instance.pins.items():
+            if pin in outputs:
+                for bit in bits:
+                    flat_driver[netlist.bit_name(bit)] = (plain(instance.name), pin)
+
+    def database_net(name):
+        for _ in range(64):
+            found = flat_driver.get(name)
+            if found is None:
+                break
+            cell_name = cells_by_plain.get(found[0])
+            if cell_name is not None:
+                net = design.cells[cell_name].pins.get(found[1])
+                if net is None:
+                    raise SystemExit(f"metal: {found[0]}/{found[1]} drives no net in the database")
+                return net
+            instance = flat_cells[found[0]]
+            if not library.is_buffer(instance.master):
+                raise SystemExit(f"metal: {found[0]} drives {name} in the netlist but is not in the database")
+            name = netlist.bit_name(instance.pins[library.cell(instance.master).inputs[0]][0])
+        raise SystemExit(f"metal: no driver of {name} in the netlist")
 
     new_nets = {}
 
@@ -104,16 +140,14 @@ def main():
                 raise SystemExit(f"metal: {text} is not a connected output of {cell.name}")
             return cell.pins[pin]
         if kind == "port":
-            readers = port_readers.get(name)
-            if not readers:
-                raise SystemExit(f"metal: no controller cell reads port {name}")
-            nets = sorted({base_cell(local).pins[pin] for local, pin in readers})
-            return min(nets, key=lambda net: (net_distance(net), net))
+            # The net outside the controller that the port is joined to; repair
+            # may have buffered it, and the new load goes on the driver's side.
+            outside = port_nets.get(name)
+            if outside is None:
+                raise SystemExit(f"metal: the controller has no port {name}")
+            return database_net(plain(outside))
         if kind == "top":
-            net = nets_by_plain.get(name)
-            if net is None or net not in design.driver:
-                raise SystemExit(f"metal: no driven net {name} in the database")
-            return net
+            return database_net(name)
         raise SystemExit(f"metal: signal {text} not understood")
 
     def net_distance(net):
@@ -206,7 +240,7 @@ def main():
         bind(name, master, point)
 
     # PATCH
-    lines = [("net", net) for net in sorted(new_nets.values())]
+    lines = []
     touched_cells = set()
 
     def connect(cell_name, pin, net):
@@ -313,8 +347,7 @@ def main():
             return manhattan((cell.x, cell.y), (se_buffer.x, se_buffer.y)) + 2 * design.dbu * len(design.loads.get(net, []))
 
         se_source = min(se_nets, key=lambda net: (se_cost(net), net))
-        se_net = f"{prefix}metal_scan_enable"
-        lines.insert(0, ("net", se_net))
+        se_net = signal("net:scan_enable")
         connect(se_buffer.name, "A", se_source)
         connect(se_buffer.name, "Y", se_net)
         for name in flops:
@@ -340,6 +373,8 @@ def main():
             scan_net = signal(output_net[name][1])
         connect(successor.name, "SI", scan_net)
 
+    # The new nets come first.
+    lines = [("net", net) for net in sorted(new_nets.values())] + lines
     with open(args.patch, "w") as handle:
         for line in lines:
             handle.write("\t".join(line) + "\n")
@@ -366,7 +401,7 @@ def main():
     out = ["Metal-only change on the spare base", "",
            f"new gates {len(gates) - len(flops)}, mask flops {len(flops)}, reconnected base pins "
            f"{sum(1 for item in items if item[0] == 'reconnect')}, outputs moved {len(port_nets)}, "
-           f"superseded gates {len(superseded)}, new nets {len(new_nets) + (1 if flops else 0)}", ""]
+           f"superseded gates {len(superseded)}, new nets {len(new_nets)}", ""]
     out.append(f"{'spare master':<26} {'used':>5} {'left':>5} {'in all':>7}")
     for master in sorted(available):
         out.append(f"{master:<26} {used[master]:>5} {available[master] - used[master]:>5} {available[master]:>7}")

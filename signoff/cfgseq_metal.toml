@@ -1,0 +1,52 @@
+include = ["signoff/cfgseq.limits.toml", "signoff/cfgseq.common.toml"]
+design = "design_eco.json"
+
+[vars]
+flow = "build/metal"
+base = "build/spare"
+
+# The resynthesized netlist of the patched RTL, and the metal-only change on
+# the spare base's routed database.
+[files]
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
+
+# FROZEN LAYOUT
+# Everything below the first via layer stays: no cell is added, removed,
+# moved or resized, fill included. The exceptions are the spare scan flops
+# that become the slot mask registers and join the controller's clock leaves.
+[frozen]
+start = "$base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = []
+reason = "the metal-only change joins the sixteen spare scan flops that hold the slot masks to the controller's clock leaf nets"
+
+# METAL ONLY
+[[goal]]
+figure = "cells_added"
+value = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+value = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+value = "cells_resized"
+max = 0
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/metal/*.lef"
+built = "build/views/metal/*.lef"
+
+[[rebuilt]]
+committed = "views/metal/*.lib"
+built = "build/views/metal/*.lib"
+
+[[rebuilt]]
+committed = "views/metal/*.sdc"
+built = "build/views/metal/*.sdc"

@@ -31,6 +31,9 @@ worst_ends "Spare base without the change"
 set touched [apply_metal_change $work $reports]
 estimate_parasitics -placement
 worst_ends "With the change, before any flavour swap"
+report_checks -path_delay max -group_path_count 6 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout input_pins} -digits 1 > $reports/trial_paths.txt
+write_db $work/trial.odb
 
 # CELLS ON THE CHANGED PATHS
 # A path is changed if it passes a pin of a net that the change touched.

@@ -10,6 +10,12 @@ SPARE_POOL = SDFHx1_ASAP7_75t_L:24 BUFx8_ASAP7_75t_L:1 \
   AOI21x1_ASAP7_75t_SL:12 OAI21x1_ASAP7_75t_SL:12 AO32x1_ASAP7_75t_SL:24 NAND3x1_ASAP7_75t_SL:24 \
   AND3x1_ASAP7_75t_SL:12 AND4x1_ASAP7_75t_SL:12 OR4x1_ASAP7_75t_SL:6 BUFx2_ASAP7_75t_SL:12
 SPARE_GATES_PER_TIE = 16
+# In the spare base's first build (run S1) the controller's cells lay between
+# 30 and 50 um, at the south end of the centre channel, while a pool spread up
+# the whole channel left most spares 20 to 60 um away: the change's trial on it
+# missed setup by 381.6 ps. The pool keeps to the channel's south end, in a
+# band that also leaves the controller room to grow.
+SPARE_POOL_BAND_UM = 34
 SPARE_FLOPS_PER_TIE = 4
 SPARE_FLOOR = SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L \
   AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L BUFx2_ASAP7_75t_L

@@ -229,12 +229,16 @@ for {set k 0} {$k < $count} {incr k} {
   }
 }
 
+# The controller settles at the south end of the channel, so the pool keeps
+# to a band there, SPARE_POOL_BAND_UM tall.
 lassign $channel_box cx1 cy1 cx2 cy2
+set band_top [expr {min($cy2, $cy1 + [to_dbu $::env(SPARE_POOL_BAND_UM)])}]
+set band_box [list $cx1 $cy1 $cx2 $band_top]
 set pool_placed 0
 for {set k 0} {$k < $count} {incr k} {
-  set y [expr {$cy1 + int(($k + 0.5) * ($cy2 - $cy1) / $count)}]
+  set y [expr {$cy1 + int(($k + 0.5) * ($band_top - $cy1) / $count)}]
   set x [expr {$cx1 + (($k % 2) ? ($cx2 - $cx1) / 2 : 0)}]
-  if {![add_cluster spare_pool_$k [lindex $clusters $k] $x $y $channel_box $group]} {
+  if {![add_cluster spare_pool_$k [lindex $clusters $k] $x $y $band_box $group]} {
     error "no room for pool cluster $k in the centre channel"
   }
   incr pool_placed

@@ -269,22 +269,40 @@ ci: check-cases test check-floorplan early
 	$(MAKE) --no-print-directory test-eco
 
 # SIGN-OFF
-# The whole run of the sign-off command on the final views of this build and
-# its hand-off views, then on the ECO revision, then the project's own checks.
-# Each runs even when an earlier one fails. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# The four layouts, the base and the spare base built side by side, each at
+# its own thread count; then for each revision its hand-off views, the whole
+# run of the sign-off command and the project's own checks. Each runs even
+# when an earlier one fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/cfgseq
 ECO_SIGNOFF_OUT ?= build/signoff/cfgseq_eco
+SPARE_SIGNOFF ?= signoff/cfgseq_spare.toml
+SPARE_SIGNOFF_OUT ?= build/signoff/cfgseq_spare
+METAL_SIGNOFF ?= signoff/cfgseq_metal.toml
+METAL_SIGNOFF_OUT ?= build/signoff/cfgseq_metal
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/6_final.odb
+
+.PHONY: layouts spare-final
+spare-final:
+	$(MAKE) --no-print-directory SPARES=1 BUILD=$(SPARE_BUILD) THREADS=$(SPARE_THREADS) $(SPARE_BUILD)/1_synth.v final
+
+layouts: $(BUILD)/6_final.odb spare-final
+
+signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory floorplan && $(MAKE) --no-print-directory -j2 layouts || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF) -D flow=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory views REV=eco || status=1; \
-	signoff run $(ECO_SIGNOFF) -D base=$(BUILD) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run $(ECO_SIGNOFF) -D base=$(BUILD) -D flow=$(ECO) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory views REV=spare || status=1; \
+	signoff run $(SPARE_SIGNOFF) -D flow=$(SPARE_BUILD) $(SIGNOFF_FLAGS) --out $(SPARE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory metal && $(MAKE) --no-print-directory views REV=metal || status=1; \
+	signoff run $(METAL_SIGNOFF) -D base=$(SPARE_BUILD) -D flow=$(METAL) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks BUILD=$(ECO) CHECKS_DIR=build/checks/eco || status=1; \
+	$(MAKE) --no-print-directory checks BUILD=$(SPARE_BUILD) CHECKS_DIR=build/checks/spare || status=1; \
+	$(MAKE) --no-print-directory checks BUILD=$(METAL) CHECKS_DIR=build/checks/metal || status=1; \
 	exit $$status
-
 cases:
 	$(PYTHON) model/gen_cases.py
 

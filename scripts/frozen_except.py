@@ -19,11 +19,34 @@ def printed(name):
     return name.replace("\\", "").replace("/", ".")
 
 
+# The metal-only revision adds no cell: the spare flops that hold the slot
+# masks join the clock tree, each under the register that it holds.
+def metal(path):
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                sys.exit(f"frozen_except: cannot read line {number} of {path}: {line.strip()}")
+            rows.append((printed(fields[1]), printed(fields[0])))
+    if not rows:
+        sys.exit(f"frozen_except: no spare flop in {path}")
+    print("except = [")
+    for register, spare in sorted(rows):
+        print(f"  # holds {register}, a new sink of the controller's clock leaf")
+        print(f'  "{spare}",')
+    print("]")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("cells", help="eco_cells.txt of the ECO stage")
+    parser.add_argument("cells", help="eco_cells.txt of the ECO stage, or with --metal the spare flops' names")
     parser.add_argument("--macro", default="fakeram_", help="prefix of macro masters")
+    parser.add_argument("--metal", action="store_true", help="the metal-only stage's spare flop names")
     args = parser.parse_args()
+    if args.metal:
+        return metal(args.cells)
     groups = {"added register": [], "moved": [], "removed": []}
     with open(args.cells) as handle:
         for number, line in enumerate(handle, 1):

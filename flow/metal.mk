@@ -92,6 +92,15 @@ $(METAL_REPORTS)/timing_%.txt: $(SPARE_BUILD)/6_final.spef $(METAL)/6_final.spef
 METAL_TIMING = $(foreach revision,base eco,$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
                  $(METAL_REPORTS)/timing_$(revision)_$(mode)_$(corner).txt)))
 
+# The clock leaves that take the mask flops, with their sinks' worst slew at
+# TT before and after.
+METAL_LEAVES = $(METAL_REPORTS)/leaves_base.txt $(METAL_REPORTS)/leaves_eco.txt
+
+$(METAL_REPORTS)/leaves_%.txt: $(SPARE_BUILD)/6_final.spef $(METAL)/6_final.spef flow/metal_leaf.tcl
+	INPUT=$(METAL_INPUT_$*) SPEF=$(METAL_SPEF_$*) MODE_SDC=$(FUNC_SDC) CORNER_LIBS="$(CORNER_LIBS_TT)" \
+	  LEAF_NETS="$$(sed -n 's/^  mask.*: \(\S*\) (as .*/\1/p' $(METAL_REPORTS)/metal_cells.txt | sort -u)" LEAF_OUT=$@ \
+	  $(METAL_OPENROAD) -log $(METAL_LOGS)/leaves_$*.log flow/metal_leaf.tcl
+
 $(METAL_REPORTS)/eco_nets.txt: $(METAL)/6_final.odb scripts/eco_nets.py
 	$(PYTHON) scripts/eco_nets.py --base $(SPARE_BUILD)/6_final.def --eco $(METAL)/6_final.def --out $@
 
@@ -109,5 +118,7 @@ metal-scan-sim:
 	$(PYTHON) scripts/scan_shift_sim.py $(METAL)/6_final.v --chains $(METAL_REPORTS)/scan_chains.txt \
 	  --work $(METAL_WORK)/scan_shift
 
-metal: $(METAL)/6_final.odb $(METAL_REPORTS)/metal.txt
+metal: $(METAL)/6_final.odb $(METAL_REPORTS)/metal.txt $(METAL_LEAVES)
 	@cat $(METAL_REPORTS)/metal.txt
+	@echo "clock leaves of the mask flops at TT: net, sinks, worst slew (ps), before and after"
+	@cat $(METAL_LEAVES)

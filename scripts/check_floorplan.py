@@ -278,10 +278,13 @@ def check_chains(report, block, settings):
     core_chains = int(number(settings, "SCAN_CORE_CHAINS"))
     cache = {}
     scan_flops = {inst.getName(): inst for inst in block.getInsts() if re.match(r"SDF[HL]x", inst.getMaster().getName())}
+    # Spare flops stay out of the chains until a change puts them to use.
+    spares = {name for name in scan_flops if name.startswith("spare_")}
     plain_flops = [inst.getName() for inst in block.getInsts()
                    if re.match(r"DFF", inst.getMaster().getName()) and not re.match(r"DFFASRHQN", inst.getMaster().getName())]
     report.check("scan flops", not plain_flops,
-                 f"{len(scan_flops)} scan flops" + (f", {len(plain_flops)} plain flops left, first {plain_flops[:3]}" if plain_flops else ""))
+                 f"{len(scan_flops) - len(spares)} scan flops" + (f" and {len(spares)} spare scan flops" if spares else "") +
+                 (f", {len(plain_flops)} plain flops left, first {plain_flops[:3]}" if plain_flops else ""))
 
     visited = {}
     problems = []
@@ -343,7 +346,10 @@ def check_chains(report, block, settings):
                 problems.append(f"chain {index} ends on the synchronizer stage {last.getName()}")
         lengths.append(length)
 
-    unchained = [name for name in scan_flops if name not in visited]
+    unchained = [name for name in scan_flops if name not in visited and name not in spares]
+    chained_spares = sorted(name for name in spares if name in visited)
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops in a chain, first {chained_spares[:3]}")
     if unchained:
         problems.append(f"{len(unchained)} scan flops in no chain, first {unchained[:3]}")
     core_lengths = lengths[:core_chains]

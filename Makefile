@@ -267,6 +267,7 @@ check-cases:
 # CONTINUOUS INTEGRATION
 ci: check-cases test check-floorplan early
 	$(MAKE) --no-print-directory test-eco
+	$(MAKE) --no-print-directory metal-change-check
 
 # SIGN-OFF
 # The four layouts, the base and the spare base built side by side, each at

@@ -20,6 +20,42 @@ COMMIT_SET_N = {  # ~commit_set[s][p]
     (2, 0): "_1313_", (2, 1): "_1306_", (2, 2): "_1309_", (2, 3): "_1318_",
     (3, 0): "_1729_", (3, 1): "_1726_", (3, 2): "_1727_", (3, 3): "_1731_",
 }
+
+# Pins that read ~commit_set[s][p] in the done_after cone (busy, done,
+# freed_q) and in the done | commit_set terms of the kept search (oldest).
+# They move to ~(commit_set | pass). The pins that feed commit_sent and
+# candidate keep the plain commit term.
+DONE_SET_PINS = {
+    (0, 0): ["_1379_/B", "_1745_/A2"],
+    (0, 1): ["_1384_/B", "_1385_/A1", "_1745_/B1"],
+    (0, 2): ["_1387_/B", "_1388_/A1", "_1746_/B1"],
+    (0, 3): ["_1381_/B", "_1746_/A2"],
+    (1, 0): ["_1355_/B", "_1754_/B"],
+    (1, 1): ["_1360_/B", "_1361_/A1"],
+    (1, 2): ["_1363_/B", "_1364_/A1"],
+    (1, 3): ["_1357_/B", "_1751_/B"],
+    (2, 0): ["_1314_/B", "_1736_/B"],
+    (2, 1): ["_1307_/B", "_1735_/B"],
+    (2, 2): ["_1310_/B", "_1734_/B"],
+    (2, 3): ["_1319_/B"],
+    (3, 0): ["_1918_/B", "_1732_/A2"],
+    (3, 1): ["_1916_/B", "_1728_/A1"],
+    (3, 2): ["_1914_/B", "_1728_/B1"],
+    (3, 3): ["_1919_/B", "_1732_/B1"],
+}
+# The kept term of slot 2 pipe 3 is built from take_commit and the candidate
+# bit instead of ~commit_set, so it is rebuilt from the done flop.
+KEPT_TERM_S2_P3 = "_1739_/C"
+# Slot 1 reads the done | commit_set terms of pipes 1 and 2 through an AND2
+# and an inverter. Its kept gate takes a NAND2 of the done flop and unset
+# instead, one level shorter.
+KEPT_TERMS_S1 = {(1, 1): ("done[5]", "_1756_/B"), (1, 2): ("done[6]", "_1753_/B")}
+
+# commit_set[s][p] where the base has it, for the pipes whose pass gate
+# folds the commit term in. The others are inverted from ~commit_set.
+COMMIT_SET = {(2, 3): "_1317_", (3, 3): "_1730_"}
+FOLDED_SLOTS = {2, 3}
+
 ACK_TERM = {  # acked[s][p] | ack_set[s][p], and the pin of the fully_acked[s] cone that reads it
     (0, 0): ("_1848_", "_1936_/C"), (0, 1): ("_1845_", "_1936_/A"),
     (0, 2): ("_1843_", "_1934_/A"), (0, 3): ("_1935_", "_1936_/D"),
@@ -31,17 +67,15 @@ ACK_TERM = {  # acked[s][p] | ack_set[s][p], and the pin of the fully_acked[s] c
     (3, 2): ("_1863_", "_2066_/A"), (3, 3): ("_2067_", "_2068_/D"),
 }
 BUSY = {0: "_1169_", 1: "_1249_", 2: "_1175_", 3: "_1174_"}
-ALLOC_OR_RESET = {0: "pin:_1810_/Y", 1: "pin:_1819_/Y", 2: "pin:_1882_/Y"}  # rst | alloc[s]
-NO_ALLOC_NO_RESET = {3: "pin:_1833_/Y"}  # ~(rst | alloc[s]), the only form slot 3 has
+ALLOC_OR_RESET = {0: "pin:_1810_/Y", 1: "pin:_1819_/Y"}  # rst | alloc[s]
+WEAK_ALLOC_OR_RESET = [2, 3]
+NOT_RESET = "pin:_1661_/Y"  # ~rst inside the controller
+ALLOC = {0: "_1377_", 1: "_1353_", 2: "_1304_", 3: "_1792_"}  # alloc[s], drive 2
 TAKE_BARRIER = {0: "_1685_", 1: "_1694_", 2: "_1705_", 3: "_1715_"}
 TAKE_COMMIT = {0: "_1312_", 1: "_1305_", 2: "_1308_", 3: "_1316_"}
 COMMIT_OK = {0: "_1339_", 1: "_1226_", 2: "_1329_", 3: "_1297_"}
-
-# The four kept[s] gates of the slot-order search, busy[s] & ~AND over p of
-# (done | commit_set). Slots 0 and 1 build it as (A1 | A2) & busy, slots 2 and
-# 3 as ~(A1 & A2 | ~busy), so A1 and A2 carry the AND or its inverse.
-KEPT = {0: ("_1747_", True), 1: ("_1757_", True), 2: ("_1740_", False), 3: ("_1733_", False)}
-KEPT_OUT = {0: "_1748_", 1: "_1757_", 2: "_1740_", 3: "_1733_"}
+KEPT = {0: "_1748_", 1: "_1757_", 2: "_1740_", 3: "_1733_"}  # kept[s], after the change
+OLDEST_D = {"oldest[0]": "_1785_", "ahead[7]": "_1779_"}  # ahead[7] holds oldest[1]
 
 # Pins of the token_sent[s][p] and candidate[p][s] cones that read the base
 # token_set term (with or without reset), each moved to that term masked with
@@ -67,13 +101,15 @@ TOKEN_PINS = {
 TOKEN_OR3 = "_1817_/A"
 
 # The old sel drivers of the BARRIER bits, the inverter that fed
-# take_barrier[0] to the slot 0 token term, and the done | commit_set terms
-# that only the kept gates read.
-SUPERSEDED = [
-    "_2038_", "_2041_", "_2045_", "_2050_", "_1816_",
-    "_1728_", "_1732_", "_1734_", "_1735_", "_1736_", "_1738_", "_1739_", "_1745_",
-    "_1746_", "_1751_", "_1752_", "_1753_", "_1754_", "_1755_", "_1756_",
-]
+# take_barrier[0] to the slot 0 token term, the old kept terms of slot 2
+# pipe 3 and slot 1 pipes 1 and 2, and the inverter that gave
+# ~commit_set[2][3] to done_after alone.
+SUPERSEDED = ["_2038_", "_2041_", "_2045_", "_2050_", "_1816_", "_1738_", "_1755_", "_1752_", "_1318_"]
+
+# Copies of token_set for the mask and token loads. The BUFx2 share of the
+# pool covers half of them, the rest are OR2 gates with one input tied low.
+BUFFERED = {(0, 0), (0, 1), (0, 2), (0, 3), (1, 0), (1, 1), (1, 2), (1, 3)}
+
 
 # HEAD MASK
 # head_mask[4*p+q] is bit q of pipe p's head flit, head_data[128*(3-p)+122+q].
@@ -83,18 +119,6 @@ def head_mask(p, q):
 
 def register(name):
     return f"{name}$_SDFF_PP0_"
-
-
-# D-pin drivers of the base registers that the change selects from
-DONE_D = {
-    (0, 0): "_1901_", (0, 1): "_1899_", (0, 2): "_1897_", (0, 3): "_2076_",
-    (1, 0): "_1907_", (1, 1): "_1905_", (1, 2): "_1903_", (1, 3): "_2074_",
-    (2, 0): "_1913_", (2, 1): "_1911_", (2, 2): "_1909_", (2, 3): "_2072_",
-    (3, 0): "_1926_", (3, 1): "_1924_", (3, 2): "_1922_", (3, 3): "_2070_",
-}
-BUSY_D = {0: "_1809_", 1: "_1806_", 2: "_1803_", 3: "_2116_"}
-FREED_Q_D = {0: "_1390_", 1: "_1366_", 2: "_1324_", 3: "_2148_"}
-OLDEST_D = {"oldest[0]": "_1785_", "ahead[7]": "_1779_"}  # ahead[7] holds oldest[1]
 
 
 class Change:
@@ -127,27 +151,68 @@ def pin(gate, name="Y"):
 def build():
     change = Change()
     gate = change.gate
-    rst = "port:rst"
+
+    # RESET
+    # The controller's own ~rst is read in place of the rst port, because the
+    # port net is the root of the reset tree and is already late and loaded.
+    rst = gate("eco_reset", "INVx1", "Y", A=NOT_RESET)
 
     # OWN MASK BIT
-    # Every pass term carries ~rst, so a pass never shows during reset and the
-    # base reset terms stay in charge.
-    pass_mask = {p: gate(f"eco_pass_mask_p{p}", "NOR2x1", "Y", A=head_mask(p, p), B=rst) for p in PIPES}
+    # The pass terms carry no reset. Every register they reach through the
+    # base logic takes its reset in the last base gate, and rst arrives late
+    # in the layout.
+    pass_mask = {p: gate(f"eco_pass_mask_p{p}", "INVx1", "Y", A=head_mask(p, p)) for p in PIPES}
+
+    # DONE SET
+    # A pass joins commit_set in done_set, so every done_after and kept term
+    # of the base takes ~(commit_set | pass) where it took ~commit_set. The
+    # base then derives freed, busy, done, freed_q and kept with the pass.
+    # Slots 2 and 3 fold the commit term into the pass gate, one level
+    # shorter after token_set. The AOI21 share of the pool covers only these.
+    unset = {}
+    for (s, p), term in TOKEN_SET.items():
+        if s in FOLDED_SLOTS:
+            commit = pin(COMMIT_SET[s, p]) if (s, p) in COMMIT_SET else gate(
+                f"eco_commit_s{s}_p{p}", "INVx1", "Y", A=pin(COMMIT_SET_N[s, p]))
+            unset[s, p] = gate(f"eco_unset_s{s}_p{p}", "AOI21x1", "Y", A1=pin(term), A2=pass_mask[p], B=commit)
+        else:
+            no_pass = gate(f"eco_no_pass_s{s}_p{p}", "NAND2x1", "Y", A=pin(term), B=pass_mask[p])
+            unset[s, p] = gate(f"eco_unset_s{s}_p{p}", "AND2x2", "Y", A=pin(COMMIT_SET_N[s, p]), B=no_pass)
+        for reader in DONE_SET_PINS[s, p]:
+            change.reconnect(reader, unset[s, p])
+    change.reconnect(KEPT_TERM_S2_P3, gate(
+        "eco_kept_term_s2_p3", "NAND2x1", "Y", A=pin(register("done[11]"), "QN"), B=unset[2, 3]))
+    for (s, p), (flop, reader) in KEPT_TERMS_S1.items():
+        change.reconnect(reader, gate(
+            f"eco_kept_term_s{s}_p{p}", "NAND2x1", "Y", A=pin(register(flop), "QN"), B=unset[s, p]))
+
+    # TOKEN SET COPIES
+    # The mask and token logic read a copy, so each base token_set net gains
+    # only the copy and the pass gate as loads.
+    token_set = {}
+    for (s, p), term in TOKEN_SET.items():
+        if (s, p) in BUFFERED:
+            token_set[s, p] = gate(f"eco_token_set_s{s}_p{p}", "BUFx2", "Y", A=pin(term))
+        else:
+            token_set[s, p] = gate(f"eco_token_set_s{s}_p{p}", "OR2x2", "Y", A=pin(term), B="const:0")
 
     # MASK REGISTERS
     # mask[s][q] takes the OR of the claiming pipes' head masks. A pipe that
     # meets slot s with its token_set term claims it exactly when s is free.
     not_busy = {s: gate(f"eco_free_s{s}", "NOR2x1", "Y", A=pin(BUSY[s]), B=rst) for s in SLOTS}
+    # The base rst | alloc of slots 0 and 1 is an OR2x2. Slots 2 and 3 only
+    # have weak forms behind the reset tree, so they get their own.
     alloc_or_reset = dict(ALLOC_OR_RESET)
-    for s, net in NO_ALLOC_NO_RESET.items():
-        alloc_or_reset[s] = gate(f"eco_alloc_or_reset_s{s}", "INVx1", "Y", A=net)
+    for s in WEAK_ALLOC_OR_RESET:
+        no_alloc = gate(f"eco_no_alloc_s{s}", "NOR2x1", "Y", A=rst, B=pin(ALLOC[s]))
+        alloc_or_reset[s] = gate(f"eco_alloc_or_reset_s{s}", "INVx1", "Y", A=no_alloc)
     mask_n = {}
     for s in SLOTS:
         for q in PIPES:
             low = gate(f"eco_mask_low_s{s}_q{q}", "AOI22x1", "Y",
-                       A1=pin(TOKEN_SET[s, 0]), A2=head_mask(0, q), B1=pin(TOKEN_SET[s, 1]), B2=head_mask(1, q))
+                       A1=token_set[s, 0], A2=head_mask(0, q), B1=token_set[s, 1], B2=head_mask(1, q))
             high = gate(f"eco_mask_high_s{s}_q{q}", "AOI22x1", "Y",
-                        A1=pin(TOKEN_SET[s, 2]), A2=head_mask(2, q), B1=pin(TOKEN_SET[s, 3]), B2=head_mask(3, q))
+                        A1=token_set[s, 2], A2=head_mask(2, q), B1=token_set[s, 3], B2=head_mask(3, q))
             claimed = gate(f"eco_mask_claimed_s{s}_q{q}", "NAND2x1", "Y", A=low, B=high)
             keep = gate(f"eco_mask_keep_s{s}_q{q}", "NOR2x1", "Y", A=alloc_or_reset[s], B=f"net:mask[{s}][{q}]")
             data = gate(f"eco_mask_d_s{s}_q{q}", "AO21x1", "Y", A1=not_busy[s], A2=claimed, B=keep)
@@ -157,86 +222,40 @@ def build():
     for (s, q), (term, reader) in ACK_TERM.items():
         change.reconnect(reader, gate(f"eco_ack_s{s}_q{q}", "OR2x2", "Y", A=pin(term), B=mask_n[s, q]))
 
-    # RELEASE WITH A PASS
-    # Computed beside the base release and chosen at the D pins. When a pipe
-    # passes at slot s, alloc[s] is ~busy[s], so this release needs neither
-    # alloc nor done_after. A busy slot is released when every pipe has its
-    # done bit, commits or passes, a free slot when every pipe commits or passes.
-    release = {}
-    settled_all = {}
-    for s in SLOTS:
-        no_pass = {q: gate(f"eco_no_pass_s{s}_p{q}", "NAND2x1", "Y", A=pin(TOKEN_SET[s, q]), B=pass_mask[q])
-                   for q in PIPES}
-        settled = {q: gate(f"eco_settled_s{s}_p{q}", "NAND3x1", "Y",
-                           A=pin(f"done[{4 * s + q}]$_SDFF_PP0_", "QN"), B=pin(COMMIT_SET_N[s, q]), C=no_pass[q])
-                   for q in PIPES}
-        open_1 = gate(f"eco_open_s{s}_p1", "AND2x2", "Y", A=pin(COMMIT_SET_N[s, 1]), B=no_pass[1])
-        open_3 = gate(f"eco_open_s{s}_p3", "AND2x2", "Y", A=pin(COMMIT_SET_N[s, 3]), B=no_pass[3])
-        closed_low = gate(f"eco_closed_low_s{s}", "AOI21x1", "Y", A1=pin(COMMIT_SET_N[s, 0]), A2=no_pass[0], B=open_1)
-        closed_high = gate(f"eco_closed_high_s{s}", "AOI21x1", "Y", A1=pin(COMMIT_SET_N[s, 2]), A2=no_pass[2], B=open_3)
-        closed = gate(f"eco_closed_s{s}", "AND2x2", "Y", A=closed_low, B=closed_high)
-        busy_or_closed = gate(f"eco_busy_or_closed_s{s}", "OR2x2", "Y", A=pin(BUSY[s]), B=closed)
-        settled_low = gate(f"eco_settled_low_s{s}", "AND3x1", "Y", A=settled[0], B=settled[1], C=settled[2])
-        freed = gate(f"eco_freed_s{s}", "AND3x1", "Y", A=settled_low, B=settled[3], C=busy_or_closed)
-        no_pass_all = gate(f"eco_no_pass_s{s}", "AND4x1", "Y", A=no_pass[0], B=no_pass[1], C=no_pass[2], D=no_pass[3])
-        any_pass = gate(f"eco_any_pass_s{s}", "INVx1", "Y", A=no_pass_all)
-        hold = gate(f"eco_hold_s{s}", "NAND2x1", "Y", A=any_pass, B=freed)
-        release[s] = (hold, gate(f"eco_released_s{s}", "INVx1", "Y", A=hold))
-        settled_all[s] = (settled_low, settled[3])
-
-    # SELECTS AT THE D PINS
-    # The base D logic stays the value without a pass, and each register
-    # takes the pass outcome through one last gate.
-    for s in SLOTS:
-        hold, released = release[s]
-        for q in PIPES:
-            change.reconnect(f"{register(f'done[{4 * s + q}]')}/D", gate(
-                f"eco_done_d_s{s}_p{q}", "AO32x1", "Y", A1=hold, A2=pin(TOKEN_SET[s, q]), A3=pass_mask[q],
-                B1=hold, B2=pin(DONE_D[s, q])))
-        change.reconnect(f"{register(f'busy[{s}]')}/D", gate(
-            f"eco_busy_d_s{s}", "AND2x2", "Y", A=pin(BUSY_D[s]), B=hold))
-        change.reconnect(f"{register(f'freed_q[{s}]')}/D", gate(
-            f"eco_freed_q_d_s{s}", "OR2x2", "Y", A=pin(FREED_Q_D[s]), B=released))
-
     # TOKENS AND CANDIDATES
     # A pass sends no token, so the token_set term of each pipe takes its own
     # mask bit wherever token_sent and candidate read it.
     change.reconnect(TOKEN_OR3, gate("eco_token_s0_p0", "NAND2x1", "Y", A=pin(TAKE_BARRIER[0]), B=head_mask(0, 0)))
     for (s, p), (term, pins) in TOKEN_PINS.items():
-        masked = gate(f"eco_token_s{s}_p{p}", "AND2x2", "Y", A=pin(term), B=head_mask(p, p))
+        source = token_set[s, p] if term == TOKEN_SET[s, p] else pin(term)
+        masked = gate(f"eco_token_s{s}_p{p}", "AND2x2", "Y", A=source, B=head_mask(p, p))
         for reader in pins:
             change.reconnect(reader, masked)
 
     # SLOT ORDER
-    # A pass adds to done_set, so kept[s] takes the settled terms of the pass
-    # release in place of the base done | commit_set terms. The base never
-    # allocates and frees a slot in one cycle, so its search has no such term.
-    # That case moves oldest to next_alloc + 1 when no slot is kept.
+    # The base never allocates and frees a slot in one cycle, so its search
+    # has no alloc & freed term. With a pass that case exists, and when no
+    # slot is kept it moves oldest to next_alloc + 1. An allocated slot has
+    # no done bit left, so it is freed when every pipe commits or passes.
+    new_freed = {}
     for s in SLOTS:
-        kept_gate, inverted = KEPT[s]
-        low, last = settled_all[s]
-        if inverted:
-            low = gate(f"eco_kept_low_s{s}", "INVx1", "Y", A=low)
-            last = gate(f"eco_kept_last_s{s}", "INVx1", "Y", A=last)
-        change.reconnect(f"{kept_gate}/A1", low)
-        change.reconnect(f"{kept_gate}/A2", last)
-    any_kept = gate("eco_any_kept", "OR4x1", "Y", **{pin_name: pin(KEPT_OUT[s]) for pin_name, s in zip("ABCD", SLOTS)})
-    new_low = gate("eco_new_freed_low", "AO22x1", "Y", A1=release[0][1], A2=pin("busy[0]$_SDFF_PP0_", "QN"),
-                   B1=release[1][1], B2=pin("busy[1]$_SDFF_PP0_", "QN"))
-    new_high = gate("eco_new_freed_high", "AO22x1", "Y", A1=release[2][1], A2=pin("busy[2]$_SDFF_PP0_", "QN"),
-                    B1=release[3][1], B2=pin("busy[3]$_SDFF_PP0_", "QN"))
-    none_new = gate("eco_none_new_freed", "NOR2x1", "Y", A=new_low, B=new_high)
-    step = gate("eco_oldest_step", "NOR2x1", "Y", A=any_kept, B=none_new)
-    stay = gate("eco_oldest_stay", "INVx1", "Y", A=step)
-    alloc_0 = gate("eco_next_alloc_0", "INVx1", "Y", A=pin("next_alloc[0]$_SDFF_PP0_", "QN"))
-    alloc_1 = gate("eco_next_alloc_1", "INVx1", "Y", A=pin("next_alloc[1]$_SDFF_PP0_", "QN"))
-    either = gate("eco_next_alloc_either", "NAND2x1", "Y", A=pin("next_alloc[0]$_SDFF_PP0_", "QN"),
-                  B=pin("next_alloc[1]$_SDFF_PP0_", "QN"))
-    not_both = gate("eco_next_alloc_not_both", "NAND2x1", "Y", A=alloc_0, B=alloc_1)
-    carry = gate("eco_next_alloc_carry", "AND2x2", "Y", A=either, B=not_both)
+        low = gate(f"eco_settled_low_s{s}", "NOR2x1", "Y", A=unset[s, 0], B=unset[s, 1])
+        high = gate(f"eco_settled_high_s{s}", "NOR2x1", "Y", A=unset[s, 2], B=unset[s, 3])
+        new_freed[s] = gate(f"eco_new_freed_s{s}", "AND4x1", "Y", A=pin(ALLOC[s]), B=NOT_RESET, C=low, D=high)
+    any_new = gate("eco_any_new_freed", "OR4x1", "Y", **{pin_name: new_freed[s] for pin_name, s in zip("ABCD", SLOTS)})
+    any_kept = gate("eco_any_kept", "OR4x1", "Y", **{pin_name: pin(KEPT[s]) for pin_name, s in zip("ABCD", SLOTS)})
+    none_kept = gate("eco_none_kept", "INVx1", "Y", A=any_kept)
+    step = gate("eco_oldest_step", "AND2x2", "Y", A=any_new, B=none_kept)
+    stay = gate("eco_oldest_stay", "NAND2x1", "Y", A=any_new, B=none_kept)
+
+    # next_alloc + 1
+    alloc_0_n = pin(register("next_alloc[0]"), "QN")
+    alloc_1_n = pin(register("next_alloc[1]"), "QN")
+    either = gate("eco_next_alloc_either", "NAND2x1", "Y", A=alloc_0_n, B=alloc_1_n)
+    carry_n = gate("eco_next_alloc_carry_n", "OAI21x1", "Y", A1=alloc_0_n, A2=alloc_1_n, B=either)
+    carry = gate("eco_next_alloc_carry", "INVx1", "Y", A=carry_n)
     change.reconnect(f"{register('oldest[0]')}/D", gate(
-        "eco_oldest_d_0", "AO22x1", "Y", A1=step, A2=pin("next_alloc[0]$_SDFF_PP0_", "QN"),
-        B1=stay, B2=pin(OLDEST_D["oldest[0]"])))
+        "eco_oldest_d_0", "AO22x1", "Y", A1=step, A2=alloc_0_n, B1=stay, B2=pin(OLDEST_D["oldest[0]"])))
     change.reconnect(f"{register('ahead[7]')}/D", gate(
         "eco_oldest_d_1", "AO22x1", "Y", A1=step, A2=carry, B1=stay, B2=pin(OLDEST_D["ahead[7]"])))
 

@@ -986,28 +986,28 @@ cell                      flavour pool  change,       change,
 ========================= ======= ===== ============= ==============
 ``SDFHx1``                LVT     24    16            16
 ``BUFx8``                 LVT     1     1             1
-``INVx1``                 SLVT    24    16            16
-``NAND2x1``               SLVT    60    40            39
-``NOR2x1``                SLVT    48    32            26
-``AND2x2``                SLVT    48    32            32
+``INVx1``                 SLVT    24    16            15
+``NAND2x1``               SLVT    60    40            30
+``NOR2x1``                SLVT    48    32            30
+``AND2x2``                SLVT    48    32            24
 ``OR2x2``                 SLVT    36    24            24
 ``AOI22x1``               SLVT    48    32            32
-``AO22x1``                SLVT    24    16            8
+``AO22x1``                SLVT    24    16            6
 ``AO21x1``                SLVT    24    16            16
 ``AOI21x1``               SLVT    12    8             8
-``OAI21x1``               SLVT    12    8             0
-``AO32x1``                SLVT    24    16            16
-``NAND3x1``               SLVT    24    16            16
-``AND3x1``                SLVT    12    8             8
+``OAI21x1``               SLVT    12    8             1
+``AO32x1``                SLVT    24    16            0
+``NAND3x1``               SLVT    24    16            0
+``AND3x1``                SLVT    12    8             0
 ``AND4x1``                SLVT    12    8             4
-``OR4x1``                 SLVT    6     4             1
-``BUFx2``                 SLVT    12    8             0
-gates and flops                   451   301           263
+``OR4x1``                 SLVT    6     4             2
+``BUFx2``                 SLVT    12    8             8
+gates and flops                   451   301           217
 tie cells                 LVT     34
 ========================= ======= ===== ============= ==============
 
 The derived column is the gate-level form of the change written for the
-metal-only revision (*Metal-only barrier-rule change*, Derivation), which
+metal-only revision (*Barrier-rule change as a metal-only patch*, Spare cells used), which
 stays within two thirds of every type.
 
 Floor

@@ -129,21 +129,28 @@ checks that the committed cases equal the model's output, runs the flow
 through placement, holds the placed database to the floorplan and scan
 targets (`scripts/check_floorplan.py`) and runs `signoff run --early` on it.
 It then runs the same lock, design, bench, coverage and mutant checks on the
-ECO revision (`make test-eco`).
+ECO revision (`make test-eco`), which the metal-only revision shares, and
+proves the metal-only change against the patched RTL (`make
+metal-change-check`).
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one database per stage under `build/flow/`, each stage rebuilt when its inputs' content changes |
-| `make signoff` | the flow to the final views, the hand-off views, the whole `signoff run` of both revisions and the project's own checks |
+| `make signoff` | the base and the spare base side by side, the ECO and the metal-only revision on them, the hand-off views, the whole `signoff run` of all four revisions and the project's own checks on each |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | checks the Murphi models of the barrier protocol (outside CI) |
 | `make image` | the picture of the routed GDS (`make image-place` for the placed database) |
 | `make eco` | the barrier-rule ECO on the routed base database, into `build/eco` |
 | `make eco-rtl`, `make test-eco` | the patched controller, and the ECO revision's bench, coverage and mutants |
 | `make views`, `make views REV=eco` | hand-off views of a revision into `build/views/REV`; `make views-commit` copies LEF, Liberty and SDC to `views/REV` |
-| `make checks` | the project's own checks: scan shift simulation, four-state reset simulation, SLVT share, port register latency, link depth and outline |
+| `make spare` | the spare base (base floorplan, then the spare cells and the rest of the flow) into `build/spare`, at its own seven threads |
+| `make metal-change-check` | the hand-derived metal-only change (`eco/metal`) against the patched RTL, by proof, with the spare pool's limits |
+| `make metal-trial` | the metal-only change on the spare base's tree database, timed on placement estimates (`build/metal_trial`) |
+| `make metal` | the metal-only revision on the spare base's routed database, into `build/metal`, with its before-and-after report |
+| `make views REV=spare`, `make views REV=metal` | hand-off views of the release 1.1 pair |
+| `make checks` | the project's own checks: scan shift simulation, four-state reset simulation, SLVT share, port register latency, link depth and outline (`BUILD=` names another layout) |
 | `make own-check-faults` | each own check once more on an input with a fault built in, which it must fail |
 
 Where `signoff` judges a target, the project has no check of its own. The own
@@ -173,6 +180,7 @@ committed files.
 | `flow/` | the Tcl flow by stage, its settings and helper scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `eco/` | the ECO revision of the barrier rule, as a patch |
+| `eco/` | the ECO revision of the barrier rule, as a patch, and its hand-derived metal-only form (`eco/metal`) |
+| `views/` | committed LEF, Liberty and SDC of each revision (`base`, `eco`, `spare`, `metal`) |
 | `doc/` | specification, interface, design review, test plan and integration notes |
 | `runs/` | run records and report excerpts |

@@ -1,8 +1,15 @@
 include flow/config.mk flow/spares.mk
 
+# The spare base's folder always builds as the spare base, at its own count,
+# so that a target named with BUILD=build/spare never rebuilds it as the base.
+BUILD ?= build/flow
+SPARES ?= $(if $(filter $(SPARE_BUILD),$(BUILD)),1,0)
+ifeq ($(SPARES),1)
+THREADS = $(SPARE_THREADS)
+endif
+
 DESIGN_JSON ?= design.json
 DESIGN_TOP  ?= cfgseq
-BUILD       ?= build/flow
 STAMPS       = $(BUILD)/stamps
 LOGS         = $(BUILD)/logs
 FUNC_SDC    ?= constraints/cfgseq_func.sdc
@@ -56,7 +63,6 @@ cts: $(BUILD)/4_cts.odb
 # SPARES=1 builds the spare base in a folder of its own. It takes the base
 # build's netlist and floorplan, which its inputs equal, and places the spares
 # before global placement.
-SPARES      ?= 0
 SPARE_SHARED ?= build/flow
 SPARE_VARS   = SPARE_TIE SPARE_POOL SPARE_GATES_PER_TIE SPARE_FLOPS_PER_TIE SPARE_FLOOR SPARE_FLOOR_AREA_UM2 SPARE_POOL_BAND_UM
 

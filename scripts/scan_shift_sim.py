@@ -174,7 +174,16 @@ def is_flop(instance):
 
 # CHAINS
 def trace_chains(design, chains, report):
-    scan_flops = [instance for instance in design.instances.values() if SCAN_FLOP.match(base(instance.master))]
+    every_scan_flop = [instance for instance in design.instances.values() if SCAN_FLOP.match(base(instance.master))]
+
+    # Unused spare flops have their scan input on their cluster's tie and stay
+    # out of the chains; a spare in use is an ordinary scan flop.
+    def tied(flop):
+        kind, found, count = design.source(design.net(flop, "SI"))
+        return kind == "pin" and base(found[0].master).startswith("TIELO")
+
+    spares = {flop.name for flop in every_scan_flop if flop.name.startswith("spare_") and tied(flop)}
+    scan_flops = [flop for flop in every_scan_flop if flop.name not in spares]
     heads = defaultdict(list)
     successors = defaultdict(list)
     problems = []
@@ -242,7 +251,8 @@ def trace_chains(design, chains, report):
                  f"{sum(chain['complete'] for chain in traced)} of {chains} chains run from scan_in to scan_out, "
                  f"lengths {[len(chain['flops']) for chain in traced]}", problems)
     report.check("scan flops in the chains", not loose,
-                 f"{len(visited)} of {len(scan_flops)} scan flops in a chain", loose)
+                 f"{len(visited)} of {len(scan_flops)} scan flops in a chain" +
+                 (f", {len(spares)} unused spare flops outside them" if spares else ""), loose)
     lockup_count = sum(len(chain["lockups"]) for chain in traced)
     print(f"lockup latches in the chains: {lockup_count}")
     return traced

@@ -80,14 +80,33 @@ proc apply_metal_change {work reports} {
       }
     }
   }
+
+  # A cluster whose inputs all took signals leaves its tie driving nothing,
+  # and the router stops on such a net (DRT-0222). The tie's output is left
+  # open and the net goes.
+  set emptied {}
+  dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    lappend emptied $name
+  }
   foreach inst $held_insts {
     $inst setDoNotTouch 1
   }
   foreach net $held_nets {
-    if {[$block findNet [$net getName]] ne "NULL"} {
+    if {[lsearch -exact $emptied [$net getName]] < 0} {
       $net setDoNotTouch 1
     }
   }
-  puts "metal: [llength $lines] patch lines, [dict size $touched] nets touched"
+  foreach name $emptied {
+    odb::dbNet_destroy [$block findNet $name]
+    dict unset touched $name
+  }
+  puts "metal: [llength $lines] patch lines, [dict size $touched] nets touched, [llength $emptied] emptied nets removed: $emptied"
   return $touched
 }

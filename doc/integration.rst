@@ -358,6 +358,37 @@ sign-off holds it. A top selects the revision by the views it reads, from
 ``views/base`` or ``views/eco`` with the GDS and netlist of the same build, and
 changes nothing else.
 
+Spare base and metal-only revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds a second pair. The spare base (``cfgseq_spare``) is the base
+revision with 957 spare cells: a pool of 451 gates and flops beside the
+injection controller at the south end of the centre channel and 59 small
+clusters over the rest of the rows (*cfgseq block specification*, Spare
+cells). The metal-only revision (``cfgseq_metal``) puts the barrier rule on
+the spare base by reconnecting pins of base and spare cells and routing the
+changed nets again. Its views come from ``make views REV=spare`` and ``make
+views REV=metal`` into ``build/views/spare`` and ``build/views/metal``, and the
+LEF, Liberty and SDC files are committed under ``views/spare`` and
+``views/metal``.
+
+- The spare base shares the base's netlist, floorplan, pin placement and
+  supply grid, so both pairs have the same ports, pins, pin order, outline
+  and supply straps. Their LEF abstracts differ only where the routing
+  obstructions of the layout differ. The Liberty abstracts differ in their
+  timing.
+- The metal-only revision keeps every cell of the spare base in its place,
+  fill included, with the same master, and its stage stops if one moves or
+  changes. It routes signals on M2 to M7 only (the flow's routing layers), so
+  it changes those layers and the vias V1 to V6. The two GDS files have not
+  yet been compared layer by layer; sign-off's frozen check with
+  ``base_layers`` is the check of record.
+- The 1.0 pair is for tapeout. The spare pair would take its place once
+  both of its layouts pass sign-off, because its base masks can then be made
+  before the pipe owners confirm the barrier rule, and the rule needs only
+  new metal and via masks. Neither layout of the spare pair is signed off
+  yet (README, Status).
+
 Open items
 ----------
 

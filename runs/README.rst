@@ -26,6 +26,9 @@ R9e   31b188b   6       sign-off  -133.8         -276.4      +4.1          0    
 R9f   2d35a65 6       sign-off  -46.2          -76.5       +4.1          0        0                       not counted   59.9%
 R9g   51e8a6b 6       sign-off  +5.9           0.0         +4.1          0        0                       not counted   59.9%
 R10   a924ff9   8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
+S1    1205679 7       tree      0.0            0.0         0.0           not run  not run                 61,053        60.6%
+S2    975f8a5 7       sign-off  +14.1          0.0         +1.9          0        0                       56,471 placed 61.0%
+M1    235c4f6 6       ROW_M1
 ===== ======= ======= ========= ============== =========== ============= ======== ======================= ============= ============
 
 - R1: `r1_first_placement.rst`.
@@ -61,3 +64,11 @@ R10   a924ff9   8       sign-off  +7.6           0.0         +4.1          0    
 - R10: ``r10_clean_build.rst``. The whole base flow from a clean checkout of
   a924ff9 in an empty build folder, at eight threads: the same layout and
   figures as R9, byte for byte. SIGNOFF PASS.
+- S1: ``s2_spare.rst``. The first spare base, with the pool spread up the
+  whole centre channel; stopped in detailed routing after trial T1 showed
+  the pool too far from the controller.
+- S2: ``s2_spare.rst``. The spare base with the pool at the channel's south
+  end, beside R11 at seven threads; trials T2 and T3 on its tree database.
+  Sign-off meets setup and hold at every corner and fails on data slew,
+  clock slew, port register skew and static drop (not signed off).
+- M1: ``m1_metal.rst``. The metal-only revision on S2's final database.

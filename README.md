@@ -42,6 +42,18 @@ in func and shift at SS, TT and FF, with the locked outline goal met
   ECO runs missed setup by 133.8 ps (R9e, `runs/r9_eco.rst`) and 46.2 ps
   (R9f, `runs/r9f_eco.rst`).
 - **Release 1.0** is named below: both revisions pass their release runs.
+  It stays the release: release 1.1 is not signed off.
+- **Release 1.1, the spare pair, is in progress and not signed off.** The
+  spare base (`cfgseq_spare`, run S2, `runs/s2_spare.rst`, flow of commit
+  975f8a5, seven threads) holds 957 spares: a pool of 451 cells beside the
+  controller and 59 floor clusters (*cfgseq block specification*, Spare
+  cells). Its sign-off meets setup and hold in both modes at SS, TT and FF,
+  but fails on data slew (0.341 ns on 13 pins), clock slew at TT (68.6 ps),
+  port register skew (76.2 ps) and static drop on VSS (3.06 %), which stand
+  in `signoff/pending`. The metal-only revision (`cfgseq_metal`) is derived
+  by hand (`eco/metal`), proved against the patched RTL, and missed setup by
+  1.1 ps in its trial on S2 on placement estimates after 17 flavour swaps of
+  base cells (trial T3); its routed run M1 is in `runs/m1_metal.rst`.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%
@@ -96,6 +108,26 @@ R9f for the earlier runs):
 | equivalence | ECO netlist against the patched RTL | passed | R9g |
 | DRC, LVS, IR | as the base | passed | R9g |
 | views | LEF, Liberty, SDC rebuilt equal | passed (`views/eco`) | R9g |
+
+Spare base, sign-off on run S2's layout (flow at commit 975f8a5, seven
+threads; `runs/s2_spare.rst`). The picture is S2's routed GDS; the pool lies
+at the south end of the centre channel, among the controller's cells.
+
+<img src="runs/s2/6_final.png" width="600" alt="cfgseq_spare routed, run S2">
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup and hold | as the base | +14.1 ps at SS, +1.9 ps at FF; met in func and shift at SS, TT and FF | S2 |
+| spares | under 2% of placed instances | 957 of 56,471 placed, 1.7% (pool 451 and 34 ties, floor 59 x 8) | S2 |
+| utilization | as the base | 61.0% | S2 |
+| data slew | Liberty limits | **0.341 ns on 13 pins at SS, over 0.32** | S2 |
+| clock slew | 60 ps at TT | **68.6 ps on 54 sinks** | S2 |
+| port registers | within 50 ps of the mean latency | **76.2 ps at SS** | S2 |
+| static IR drop | at most 3% per rail | **3.06% on VSS** | S2 |
+| equivalence, LVS, routing, crossings, bench, gatesim | as the base | passed | S2 |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 passed; electrical, clocks and ir failed (in `signoff/pending`) | S2 |
+
+Metal-only revision: see `runs/m1_metal.rst`. It has not been signed off.
 
 Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 

@@ -281,5 +281,78 @@ says what the flow's own figures show and what is still open.
        ``make image``.
      - The README shows R9's routed GDS (``runs/r9/6_final.png``), the last whole run.
 
+Review of the spare-cell plan
+-----------------------------
+
+The plan for release 1.1, a base with spare cells and the barrier rule on it
+as a metal-only revision, had the same review before work on it began. It
+found five faults (rows SR-1 to SR-5). Runs S1 and S2 and trials T1 to T3 are
+in ``runs/s2_spare.rst``, and the metal-only run M1 in ``runs/m1_metal.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - The change puts the pass rule in series with the done bits, the slot
+       release and the slot-order update. Mapped without repair on R9's
+       layout it lost 280 to 500 ps, and the all-layer ECO closed only with
+       resizing, new buffers and flavour swaps of base cells, none of which a
+       metal-only change may do.
+     - serious
+     - The change is derived by hand so that the pass enters through the
+       base's own late ``done_set`` terms and the slot order takes one late
+       select. A trial on the spare base names the base cells on the changed
+       paths that need a faster flavour, and the spare flow sets them before
+       its last swap (``flow/metal_trial_swaps.txt``).
+     - Trials T1 to T3: -381.6 ps (first form, pool spread), -119.3 ps (first
+       form, compact pool), -56.3 ps before and -1.1 ps after 17 swaps (second
+       form, S2). Sign-off of the metal-only revision on S2: run M1 (``runs/m1_metal.rst``).
+   * - SR-2
+     - The pool covered the pass rule, done bits and token choice only, while
+       the mask load and the acknowledge test add 80 to 100 gates, and the mask
+       flops' scan enables on an existing net took its slew to 0.40 ns in R9e.
+     - serious
+     - The pool is sized by type from the whole change, with half as much
+       again, and holds a BUFx8 for the mask flops' scan enable
+       (*cfgseq block specification*, Spare cells).
+     - ``make metal-change-check`` holds the change to two thirds of each type
+       of the pool and proves it; the stage's spare count is in
+       ``runs/m1/metal_cells.txt``; electrical check of M1 in ``runs/m1_metal.rst``.
+   * - SR-3
+     - Routing only the changed nets stopped the router on pin access in the
+       controller's corner of the centre channel.
+     - serious
+     - The stage routes the changed nets in bounded calls of
+       ``flow/route_call.tcl``, which also releases the data nets around a
+       remaining marker or a pin that stopped the router.
+     - M1's routing calls, with their markers and nets, in
+       ``runs/m1_metal.rst``; M1 routed in one call with no violation; routing and DRC of its sign-off in ``runs/m1_metal.rst``.
+   * - SR-4
+     - Spares in the base flow would change every layout from global placement
+       on, so the 1.0 pair would no longer rebuild and its fallback would fail
+       sign-off.
+     - serious
+     - The spare base is a layout of its own (``SPARES=1``, ``build/spare``,
+       ``signoff/cfgseq_spare.toml``). The base flow's rules and scripts give
+       the base the same stages as before.
+     - Run R11 rebuilt the base beside S2 with the flow of this release:
+       its stage reports are compared with R9's in ``runs/r11_base.rst``.
+   * - SR-5
+     - The change moves the D pins of 62 base registers and the four ``sel``
+       outputs onto new logic, superseded gates stayed as loads, and the
+       frozen table left out the clock tree.
+     - serious
+     - The stage reconnects pins of base and spare cells, superseded base
+       gates get their inputs tied and outputs left open, and
+       ``signoff/cfgseq_metal.toml`` keeps the clock tree with the 16 mask
+       flops excepted as new sinks.
+     - ``make metal-change-check``; the stage's own DB-level proof (controller proved equal, no register of the block differs in simulation), and the frozen and equivalence checks of M1 in ``runs/m1_metal.rst``.
+
 Later changes to the architecture get the same review before design work on
 them starts.

@@ -374,9 +374,9 @@ LEF, Liberty and SDC files are committed under ``views/spare`` and
 
 - The spare base shares the base's netlist, floorplan, pin placement and
   supply grid, so both pairs have the same ports, pins, pin order, outline
-  and supply straps. Their LEF abstracts differ only where the routing
-  obstructions of the layout differ. The Liberty abstracts differ in their
-  timing.
+  and supply straps. The committed LEF abstracts of the base and the spare
+  base (run S2) are equal byte for byte. The Liberty abstracts differ in
+  their timing.
 - The metal-only revision keeps every cell of the spare base in its place,
   fill included, with the same master, and its stage stops if one moves or
   changes. It routes signals on M2 to M7 only (the flow's routing layers), so

@@ -28,7 +28,8 @@ R9g   51e8a6b 6       sign-off  +5.9           0.0         +4.1          0      
 R10   a924ff9   8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
 S1    1205679 7       tree      0.0            0.0         0.0           not run  not run                 61,053        60.6%
 S2    975f8a5 7       sign-off  +14.1          0.0         +1.9          0        0                       56,471 placed 61.0%
-M1    235c4f6 6       ROW_M1
+M1    235c4f6 6       sign-off  -44.5          -81.1       -1.6          0        0 (router)              56,471 placed 61.0%
+R11   1205679 8       swap      +7.6           0.0         +4.1          0        0                       not counted   59.9%
 ===== ======= ======= ========= ============== =========== ============= ======== ======================= ============= ============
 
 - R1: `r1_first_placement.rst`.
@@ -72,3 +73,10 @@ M1    235c4f6 6       ROW_M1
   Sign-off meets setup and hold at every corner and fails on data slew,
   clock slew, port register skew and static drop (not signed off).
 - M1: ``m1_metal.rst``. The metal-only revision on S2's final database.
+  Sign-off's figures: setup, hold, data slew, clock slew, port skew and
+  static drop missed (not signed off); frozen, equivalence, LVS and routing
+  passed.
+- R11: ``r11_base.rst``. The base rebuilt with the flow of release 1.1 at
+  eight threads, beside S2: every committed stage report of R9 repeated
+  byte for byte. Figures are the flow's own after the swap; sign-off was not
+  run on it in this record.

@@ -46,7 +46,7 @@ Sign-off
 
 ``signoff run signoff/cfgseq_metal.toml -D base=build/spare -D flow=build/metal
 -j 6 --record`` (``m1/signoff.txt``), with the 16 spare flops under
-``[frozen] except`` as written by ``scripts/frozen_except.py --metal``:
+``[frozen] except`` as written by ``scripts/frozen_except.py --metal``::
 
     PASS  lock         1 of 1 items passed, 0 s
     PASS  rebuilt      6 of 6 items passed, 2 s
@@ -75,8 +75,19 @@ Sign-off
     FAIL  ir           1 of 2 items passed, 1241 s
     PASS  rtl          6 of 6 items passed, 1286 s
     PASS  gatesim      24 of 24 items passed, 1370 s
+    PASS  mutants      2 of 2 items passed, 1852 s
+    PASS  drc          3 of 3 items passed, 1944 s
+    ERROR goals        2 of 5 items passed, 0 s
+    SIGNOFF FAIL cfgseq_metal (not signed off): 25 passed; failed: ir, slack, clocks, electrical, goals; not applicable: antenna, levels, faults, record
 
-(the run's list as it stood when this record was written; ``m1/signoff.txt`` has its notes)
+The goals check stopped on an error of the configuration: its three
+metal-only goals named figures that the frozen check already gives as their
+formula. With the formula taken out, a run of ``frozen`` and ``goals`` alone
+(``m1/signoff_goals.txt``) passed the three (no cell added, moved or
+resized) and failed only on the locked goals, whose figures that run does not
+measure. ``make metal``'s before-and-after report (``m1/metal_excerpt.txt``)
+gives the injection loop at SS at 144.0 ps before and 44.1 ps after, hold at
+FF from +1.9 to -1.6 ps, 515 nets rerouted and 156 reconnected.
 
 The frozen check passed: no cell was added, moved, resized or removed against
 S2, base layers and the clock tree held but for the 16 new sinks. Setup
@@ -90,10 +101,8 @@ of 1.6 ps at FF is on SRAM data inputs of ``u_staging1``, far from the change;
 its cause was not found in this run. The metal-only revision is not signed
 off, and its items stand in ``signoff/pending``.
 
-What was not run: the before-and-after report of ``make metal``
-(``flow/eco_timing.tcl`` at each mode and corner, the watched drivers' loads
-and the TT slew of the mask flops' clock leaves) had not finished when this
-record was written, and the own checks were not run on M1.
+What was not run: the TT slew of the mask flops' clock leaves
+(``flow/metal_leaf.tcl``) and the own checks on M1.
 
 Next attempts
 -------------

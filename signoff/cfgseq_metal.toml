@@ -58,17 +58,14 @@ reason = "the metal-only change joins the sixteen spare scan flops that hold the
 # METAL ONLY
 [[goal]]
 figure = "cells_added"
-value = "cells_added"
 max = 0
 
 [[goal]]
 figure = "cells_moved"
-value = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_resized"
-value = "cells_resized"
 max = 0
 
 # HAND-OFF VIEWS

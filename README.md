@@ -53,7 +53,11 @@ in func and shift at SS, TT and FF, with the locked outline goal met
   in `signoff/pending`. The metal-only revision (`cfgseq_metal`) is derived
   by hand (`eco/metal`), proved against the patched RTL, and missed setup by
   1.1 ps in its trial on S2 on placement estimates after 17 flavour swaps of
-  base cells (trial T3); its routed run M1 is in `runs/m1_metal.rst`.
+  base cells (trial T3). Routed on S2 (run M1, `runs/m1_metal.rst`) it passes
+  the frozen check (no cell added, moved or resized; base layers and clock
+  tree kept), equivalence, LVS and routing, and misses setup by 44.5 ps at
+  SS, hold by 1.6 ps at FF and data slew, besides S2's own items. This is
+  its first routed attempt.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%
@@ -127,7 +131,19 @@ at the south end of the centre channel, among the controller's cells.
 | equivalence, LVS, routing, crossings, bench, gatesim | as the base | passed | S2 |
 | sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 passed; electrical, clocks and ir failed (in `signoff/pending`) | S2 |
 
-Metal-only revision: see `runs/m1_metal.rst`. It has not been signed off.
+Metal-only revision, sign-off on run M1's layout (flow at commit 235c4f6,
+six threads; `runs/m1_metal.rst`):
+
+| target | specification | measured | run |
+|---|---|---|---|
+| metal only | no cell added, moved or resized; base layers and clock tree kept but the 16 mask flops | passed (frozen; the three metal-only goals in a run of their own) | M1 |
+| equivalence | against the patched RTL | passed | M1 |
+| setup | as the base | **-44.5 ps at SS** (2 endpoints, `oldest[0]`) | M1 |
+| hold | as the base | **-1.6 ps at FF** (64 SRAM inputs of `u_staging1`) | M1 |
+| data slew | Liberty limits | **0.504 ns on 76 pins at SS** | M1 |
+| clock slew, port skew, IR | as the base | **missed, as on S2** | M1 |
+| routing, LVS | as the base | passed; routed in one call with no violation | M1 |
+| sign-off | SIGNOFF PASS | **not signed off** | M1 |
 
 Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 

@@ -22,7 +22,7 @@ No cell was added, removed, moved or resized (the stage stops otherwise). The
 16 mask flops join chain 8 after ``token_sent[6]``, ahead of
 ``candidate[11]``, and take their scan enable from ``net3172`` through the
 pool's BUFx8. Their clock pins joined the leaves of the nearest controller
-flops (seven leaves, listed in ``m1/metal_cells.txt``).
+flops (six leaves, listed in ``m1/metal_cells.txt``).
 
 The first routing call stopped on DRT-0222: three pool clusters (14, 24 and
 29) had every input taken by the change, which left their tie nets with a
@@ -101,8 +101,27 @@ of 1.6 ps at FF is on SRAM data inputs of ``u_staging1``, far from the change;
 its cause was not found in this run. The metal-only revision is not signed
 off, and its items stand in ``signoff/pending``.
 
-What was not run: the TT slew of the mask flops' clock leaves
-(``flow/metal_leaf.tcl``) and the own checks on M1.
+The clock leaves that took the mask flops, at TT on each revision's own
+extraction (``make metal``'s leaf step, ``flow/metal_leaf.tcl``; read from
+``build/metal/reports/leaves_base.txt`` and ``leaves_eco.txt`` after the
+record above was first written):
+
+=========================== ============== ===================
+leaf                        sinks          worst slew at TT (ps)
+=========================== ============== ===================
+clknet_leaf_191_clk_regs    9 to 11        14.5 to 17.0
+clknet_leaf_196_clk_regs    9 to 11        13.9 to 15.9
+clknet_leaf_197_clk_regs    9 to 13        13.0 to 16.2
+clknet_leaf_203_clk_regs    9 to 12        13.9 to 16.3
+clknet_leaf_205_clk_regs    7 to 8         16.4 to 19.1
+clknet_leaf_206_clk_regs    3 to 7         11.6 to 15.3
+=========================== ============== ===================
+
+The own checks on M1 (``make checks BUILD=build/metal``, ``m1/own_checks.txt``)
+pass the scan shift simulation (chain 8 now 964 flops long, 4,539 bits
+compared), the four-state simulation, the SLVT share, the link depth and the
+outline, and fail the port-register check on ``m_axis`` (spread 103.3 ps at
+SS, 63.7 ps at FF), as on S2.
 
 Next attempts
 -------------

@@ -135,3 +135,47 @@ the rounds' threshold on their extraction. The slew misses are D pins of
 ``clkbuf_leaf_21_clk``. None of the four was diagnosed further in this run.
 The spare base is therefore not signed off, and the four items stand in
 ``signoff/pending``.
+
+Causes of the four misses
+-------------------------
+
+Read later from S2's sign-off folder: its layout and parasitics in OpenROAD
+sessions at TT and SS with the functional SDC (queries typed for the purpose,
+not committed), its static-drop inputs and results, and the flow's own round
+table (``build/spare/reports/5_3_rounds.txt``)::
+
+    round  setup (ps)  hold (ps)  slew  cap  clock slew (ps)
+    0            -3.0       -5.9    86    0            113.5
+    1            11.7       -4.1    12    0            109.7
+    2            -4.1        1.9    25    0            109.5
+
+The base's rounds (R11, same flow) ended at 0 slew violations and 64.9 ps.
+S2's rounds stopped at their limit of two with 25 slew violations and a
+clock edge of 109.5 ps at SS on their own extraction, and the flow went on.
+
+- Clock slew. The worst sink, ``u_batch_queue.u_out.entry_data[142]``, hangs
+  on ``clknet_4_2__leaf_u_batch_queue.u_out.g_entry[4].u_gate.gclk``: a
+  BUFx12 at (80.1, 67.8) um beside the tree's dummy load ``clkload913``,
+  driving ten flops at x 32 to 40 um, y 26 to 41 um, about 45 um away. The
+  rounds split a slow leaf only when no buffer hangs on it, so that no upper
+  net of the tree is split, and the dummy load is a buffer: eleven such
+  leaves of the output queue's gated branches were never split.
+- Port register skew. The host input's 131 registers lie at 448.7 to
+  484.6 ps at SS (mean 469.2) and ``m_axis_tlast`` and the completion
+  head index at about 484, against a mean register latency of 408.4 ps. The
+  rounds delay early port registers only. The pipe links' registers lie at
+  443 to 458 ps, inside the limit.
+- Data slew. ``prefetch_push_data[353]`` runs from an AO21x1 at (194.2, 59.1)
+  to twelve flops of ``u_prefetch1`` at y 120 to 122 um, a wire of about
+  62 um (0.341 ns at SS); at FF the worst is ``net1962``, a BUFx24 driving
+  about 70 AO21 inputs spread over 30 um. Both are among the slew misses
+  that the rounds left.
+- Static drop. S2's VDD and VSS grids equal R9's shape for shape (49,527
+  special wire shapes each, compared by script), and the power that sign-off
+  gives the cells differs by 1% in all (72.9 against 72.1 mW). The peak lies
+  on the row under the SRAM row's south edge, at the leaf buffer
+  ``clkbuf_leaf_21_clk`` (BUFx8, 28.2 uW; it drives two SRAM clock buffers, a
+  delay buffer and two clock gates of the output queue). The cells within
+  8 um of the peak draw 60.0 uW, against 28.2 uW at the same place in R9,
+  whose largest there was a BUFx12 of 9.5 uW. The miss is 0.4 mV (21.4 mV
+  against 21.0).

@@ -30,6 +30,7 @@ S1    1205679 7       tree      0.0            0.0         0.0           not run
 S2    975f8a5 7       sign-off  +14.1          0.0         +1.9          0        0                       56,471 placed 61.0%
 M1    235c4f6 6       sign-off  -44.5          -81.1       -1.6          0        0 (router)              56,471 placed 61.0%
 R11   1205679 8       swap      +7.6           0.0         +4.1          0        0                       not counted   59.9%
+R11   1205679 8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
 ===== ======= ======= ========= ============== =========== ============= ======== ======================= ============= ============
 
 - R1: `r1_first_placement.rst`.
@@ -78,5 +79,5 @@ R11   1205679 8       swap      +7.6           0.0         +4.1          0      
   passed.
 - R11: ``r11_base.rst``. The base rebuilt with the flow of release 1.1 at
   eight threads, beside S2: every committed stage report of R9 repeated
-  byte for byte. Figures are the flow's own after the swap; sign-off was not
-  run on it in this record.
+  byte for byte. The first row is the flow's own after the swap; the
+  second is sign-off's (SIGNOFF PASS), run later on the same folder.

@@ -26,8 +26,11 @@ The flow's own figures repeat R9's at every stage that R9's record gives
 (round 0 at -11.9 ps, round 1 at -83.5 ps, +7.6 ps after the swap). The
 final DEF and netlist were not compared with R9's, whose files are not kept;
 their sha256 sums are in ``r11/final.sha256`` for the next build to compare.
-The sign-off run of R11 and the ECO revision on it (``make eco``) were not
-run before this record was written.
+Sign-off of R11 ran later, on the same build folder: ``signoff run
+signoff/cfgseq.toml -D flow=build/flow -j 4`` (``r11/signoff.txt``, 41
+minutes beside the spare base's closing stage) gave SIGNOFF PASS with 30
+checks passed, setup +7.6 ps and hold +4.1 ps, 72.1 mW; its record check (16 items, against ``runs/signoff.csv``) passed. The
+ECO revision on R11 (``make eco``) was not run.
 
 Detailed routing took longer than in R10 (about three hours against 67
 minutes), since S2 and the trials shared the machine; its passes are the

@@ -222,12 +222,30 @@ $(BUILD)/5_4_vt_swap.odb: $(STAMPS)/5_4_vt_swap.sha
 	INPUT=$(VT_SWAP_START) VT_SWAP_STEP=apply VT_SWAP_LIST=$(FLOW_REPORTS)/5_4_vt_swaps.txt OUTPUT=$@ \
 	  $(OPENROAD) -log $(LOGS)/5_4_vt_apply.log flow/vt_swap.tcl
 
+# CLOSING STAGE
+# The spare base closes on its routed database: long leaves beside a dummy
+# load get a buffer at their flops, leaves of late port registers take their
+# clock one level higher, and the rounds' data repair runs once more.
+ifeq ($(SPARES),1)
+FINAL_START = $(BUILD)/5_5_close.odb
+CLOSE_VARS  = $(REPAIR_VARS) CLOSE_LEAF_REACH_UM CLOSE_PORT_LATE_PS
+export CLOSE_LEAF_REACH_UM CLOSE_PORT_LATE_PS
+
+$(STAMPS)/5_5_close.sha: $(BUILD)/5_4_vt_swap.odb FORCE
+	@$(call stamp,$@,$< flow/close_rounds.py flow/close_clock.tcl flow/repair_rounds.py flow/extract.tcl flow/route_repair.tcl flow/route_call.tcl $(SETUP_INPUTS),$(CLOSE_VARS))
+
+$(BUILD)/5_5_close.odb: $(STAMPS)/5_5_close.sha
+	$(PYTHON) flow/close_rounds.py --input $(BUILD)/5_4_vt_swap.odb --output $@
+else
+FINAL_START = $(BUILD)/5_4_vt_swap.odb
+endif
+
 # FINAL VIEWS
-$(STAMPS)/6_final.sha: $(BUILD)/5_4_vt_swap.odb FORCE
+$(STAMPS)/6_final.sha: $(FINAL_START) FORCE
 	@$(call stamp,$@,$< flow/final.tcl flow/stream_gds.py $(SETUP_INPUTS),VT_LIST FILL_CELLS)
 
 $(BUILD)/6_final.odb: $(STAMPS)/6_final.sha
-	INPUT=$(BUILD)/5_4_vt_swap.odb OUTPUT=$@ FINAL_DEF=$(BUILD)/6_final.def FINAL_NETLIST=$(BUILD)/6_final.v \
+	INPUT=$(FINAL_START) OUTPUT=$@ FINAL_DEF=$(BUILD)/6_final.def FINAL_NETLIST=$(BUILD)/6_final.v \
 	  $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
 	GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)" \
 	  GDS_DEF=$(BUILD)/6_final.def GDS_CELLS="$(CELL_GDS)" GDS_ABSTRACT=$(SRAM_NAME) GDS_OUT=$(BUILD)/6_final.gds \

@@ -1,0 +1,251 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage $::env(INPUT)
+set ::clock_tree_built 1
+read_constraints
+
+# CLOSING STAGE OF THE SPARE BASE: CLOCK EDITS
+# The spare base's repair rounds ended with two clock faults that sign-off
+# counts (run S2): leaves of the output queue's gated branches whose buffer
+# the tree builder left beside a dummy load, 45 um from their flops, and a
+# group of port registers on the host input that the tree clocks late. This
+# session mends both on the routed database and leaves the data repair to
+# flow/route_repair.tcl, which runs next on its output.
+set block [ord::get_db_block]
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+remove_fillers
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc free_name {base} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${base}_$index] ne "NULL" || [$block findNet ${base}_$index] ne "NULL"} {
+    incr index
+  }
+  return ${base}_$index
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set touched {}
+set added {}
+
+# LONG LEAVES BESIDE A DUMMY LOAD
+# The rounds split a leaf only when no buffer hangs on it, so that a net of
+# the tree's upper levels is never split; a dummy load (clkload*) kept such
+# leaves out. Here a dummy load does not count, and the flops of a slow leaf
+# that lie farther than CLOSE_LEAF_REACH_UM from its buffer move to a second
+# buffer of the same size at their centre, fed from the same net.
+set reach [to_dbu $::env(CLOSE_LEAF_REACH_UM)]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set sinks {}
+  set inner 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {![string match clkload* [$inst getName]]} {
+        set inner 1
+      }
+      continue
+    }
+    lappend sinks $iterm
+  }
+  if {$inner || [llength $sinks] < 2} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm $sinks {
+    set worst [expr {max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max_rise])}]
+  }
+  if {$worst < $::env(CLOCK_LEAF_SLEW_PS)} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {![llength $far]} {
+    puts "clock leaf [$net getName]: [format %.1f $worst] ps, every flop within reach, left"
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    set sum_x [expr {$sum_x + [lindex $entry 1]}]
+    set sum_y [expr {$sum_y + [lindex $entry 2]}]
+  }
+  set leaf_inst [$driver getInst]
+  set input [input_of $leaf_inst]
+  set twin [odb::dbInst_create $block [$leaf_inst getMaster] [free_name [$leaf_inst getName]_near]]
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block [free_name [$net getName]_near]]
+  $twin_net setSigType CLOCK
+  [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+  foreach entry $far {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  dict set touched [$net getName] 1
+  dict set touched [$twin_net getName] 1
+  dict set touched [[$input getNet] getName] 1
+  lappend added $twin
+  puts "clock leaf [$net getName]: [format %.1f $worst] ps, [llength $far] of [llength $sinks] flops moved to [$twin getName]"
+  incr split
+}
+puts "clock leaves given a buffer at their flops: $split"
+
+# LATE PORT REGISTERS
+# Sign-off holds each register at a port within 50 ps of the mean register
+# latency. A leaf whose port registers the tree clocks later than the mean by
+# more than CLOSE_PORT_LATE_PS takes its clock from one level higher: its
+# buffer's input moves from its parent's net to the net that feeds the parent.
+proc instances_of {pins} {
+  set found {}
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [sta::sta_to_db_inst $cell] eq "NULL"} {
+      continue
+    }
+    dict set found [[sta::sta_to_db_inst $cell] getName] $cell
+  }
+  return $found
+}
+proc clock_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ clk \^ \(clock prop} [$path tag]]} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en rst_n presetn}} {
+    lappend inputs $port
+  }
+}
+set port_registers [dict merge \
+  [instances_of [get_fanout -from $inputs -endpoints_only -flat]] \
+  [instances_of [get_fanin -to [all_outputs] -startpoints_only -flat]]]
+set register_latency [mean_clock_arrival clk slow]
+set late {}
+set measured 0
+dict for {name cell} $port_registers {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set arrival [clock_latency [$cell find_pin CLK]]
+  if {$arrival eq ""} {
+    continue
+  }
+  incr measured
+  if {$arrival > $register_latency + $::env(CLOSE_PORT_LATE_PS)} {
+    dict lappend late [[$clock_pin getNet] getName] [format %.1f $arrival]
+    puts "late port register $name: [format %.1f $arrival] ps against [format %.1f $register_latency] ps"
+  }
+}
+if {!$measured} {
+  error "no port register has a clk latency"
+}
+puts "port registers on clk: $measured, mean register latency [format %.1f $register_latency] ps"
+set lifted 0
+dict for {net_name arrivals} $late {
+  set net [$block findNet $net_name]
+  set leaf_driver [driver_of $net]
+  if {$leaf_driver eq "" || [dict exists $touched $net_name]} {
+    puts "leaf $net_name: not lifted (no driver, or changed above)"
+    continue
+  }
+  set leaf_input [input_of [$leaf_driver getInst]]
+  set parent_net [$leaf_input getNet]
+  set parent_driver [driver_of $parent_net]
+  if {$parent_driver eq "" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+    puts "leaf $net_name: not lifted (its parent is no buffer)"
+    continue
+  }
+  set grand_net [[input_of [$parent_driver getInst]] getNet]
+  $leaf_input disconnect
+  $leaf_input connect $grand_net
+  dict set touched [$parent_net getName] 1
+  dict set touched [$grand_net getName] 1
+  puts "leaf $net_name ([llength $arrivals] late port registers, up to [tcl::mathfunc::max {*}$arrivals] ps): [[$leaf_driver getInst] getName] moved from [$parent_net getName] to [$grand_net getName]"
+  incr lifted
+}
+puts "leaves lifted one level: $lifted"
+
+# LEGALIZATION
+# Only the new buffers move; every other cell stays where routing left it.
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && ![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+adopt_region_cells
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# The changed clock nets lose their wires; the data repair that follows and
+# the routing calls route them again.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "clock nets to route again: [dict size $touched]"
+save_stage $::env(OUTPUT)

@@ -223,6 +223,39 @@ dict for {net_name arrivals} $late {
 }
 puts "leaves lifted one level: $lifted"
 
+# BUFFERS LEFT WITHOUT LOADS
+# A buffer whose every load moved away drives nothing, and the router stops
+# on its output (DRT-0222): it goes, with its net, and so on up the tree.
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [driver_of $net]
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+    if {$driver eq "" || $loads || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [input_of $inst]
+    if {$input ne ""} {
+      dict set touched [[$input getNet] getName] 1
+    }
+    puts "removed [$inst getName], which drove no load"
+    set added [lsearch -all -inline -not -exact $added $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr removed
+    set again 1
+  }
+}
+puts "buffers without loads removed: $removed"
+
 # LEGALIZATION
 # Only the new buffers move; every other cell stays where routing left it.
 foreach inst [$block getInsts] {

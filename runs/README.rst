@@ -28,6 +28,7 @@ R9g   51e8a6b 6       sign-off  +5.9           0.0         +4.1          0      
 R10   a924ff9   8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
 S1    1205679 7       tree      0.0            0.0         0.0           not run  not run                 61,053        60.6%
 S2    975f8a5 7       sign-off  +14.1          0.0         +1.9          0        0                       56,471 placed 61.0%
+S3    ac37f60 7       sign-off  +15.2          0.0         -7.0          0        0                       56,910 placed 61.1%
 M1    235c4f6 6       sign-off  -44.5          -81.1       -1.6          0        0 (router)              56,471 placed 61.0%
 R11   1205679 8       swap      +7.6           0.0         +4.1          0        0                       not counted   59.9%
 R11   1205679 8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
@@ -73,6 +74,10 @@ R11   1205679 8       sign-off  +7.6           0.0         +4.1          0      
   end, beside R11 at seven threads; trials T2 and T3 on its tree database.
   Sign-off meets setup and hold at every corner and fails on data slew,
   clock slew, port register skew and static drop (not signed off).
+- S3: ``s3_close.rst``. S2's folder taken on by the closing stage
+  ``5_5_close`` at seven threads (flow of commit ac37f60). Sign-off's figures: clock slew, data slew at
+  SS and static drop now met; hold at FF, data slew at FF and port register
+  skew missed (not signed off).
 - M1: ``m1_metal.rst``. The metal-only revision on S2's final database.
   Sign-off's figures: setup, hold, data slew, clock slew, port skew and
   static drop missed (not signed off); frozen, equivalence, LVS and routing

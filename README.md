@@ -44,20 +44,23 @@ in func and shift at SS, TT and FF, with the locked outline goal met
 - **Release 1.0** is named below: both revisions pass their release runs.
   It stays the release: release 1.1 is not signed off.
 - **Release 1.1, the spare pair, is in progress and not signed off.** The
-  spare base (`cfgseq_spare`, run S2, `runs/s2_spare.rst`, flow of commit
-  975f8a5, seven threads) holds 957 spares: a pool of 451 cells beside the
-  controller and 59 floor clusters (*cfgseq block specification*, Spare
-  cells). Its sign-off meets setup and hold in both modes at SS, TT and FF,
-  but fails on data slew (0.341 ns on 13 pins), clock slew at TT (68.6 ps),
-  port register skew (76.2 ps) and static drop on VSS (3.06 %), which stand
-  in `signoff/pending`. The metal-only revision (`cfgseq_metal`) is derived
-  by hand (`eco/metal`), proved against the patched RTL, and missed setup by
+  spare base (`cfgseq_spare`) holds 957 spares: a pool of 451 cells beside
+  the controller and 59 floor clusters (*cfgseq block specification*, Spare
+  cells). Its first layout, S2 (`runs/s2_spare.rst`), met setup and hold and
+  missed data slew, clock slew at TT, port register skew and static drop. A
+  closing stage on S2's routed database (`5_5_close`, run S3,
+  `runs/s3_close.rst`, flow of commit ac37f60) mended the clock slew
+  (43.9 ps at TT), the data slew at SS and the drop (2.70 % on VSS), and
+  left hold at FF (-7.0 ps on 24 endpoints), data slew at FF (0.326 ns on
+  12 pins) and port register skew (66.7 ps at SS), which stand in
+  `signoff/pending`. The metal-only revision (`cfgseq_metal`) is derived by
+  hand (`eco/metal`), proved against the patched RTL, and missed setup by
   1.1 ps in its trial on S2 on placement estimates after 17 flavour swaps of
   base cells (trial T3). Routed on S2 (run M1, `runs/m1_metal.rst`) it passes
   the frozen check (no cell added, moved or resized; base layers and clock
   tree kept), equivalence, LVS and routing, and misses setup by 44.5 ps at
   SS, hold by 1.6 ps at FF and data slew, besides S2's own items. This is
-  its first routed attempt.
+  its first routed attempt; it has not been made on S3.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%
@@ -113,23 +116,26 @@ R9f for the earlier runs):
 | DRC, LVS, IR | as the base | passed | R9g |
 | views | LEF, Liberty, SDC rebuilt equal | passed (`views/eco`) | R9g |
 
-Spare base, sign-off on run S2's layout (flow at commit 975f8a5, seven
-threads; `runs/s2_spare.rst`). The picture is S2's routed GDS; the pool lies
-at the south end of the centre channel, among the controller's cells.
+Spare base, sign-off on run S3's layout (S2 and the closing stage, flow at
+commit ac37f60, seven threads; `runs/s3_close.rst`). The picture is S3's
+routed GDS; the pool lies at the south end of the centre channel, among the
+controller's cells.
 
-<img src="runs/s2/6_final.png" width="600" alt="cfgseq_spare routed, run S2">
+<img src="runs/s3/6_final.png" width="600" alt="cfgseq_spare routed, run S3">
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup and hold | as the base | +14.1 ps at SS, +1.9 ps at FF; met in func and shift at SS, TT and FF | S2 |
-| spares | under 2% of placed instances | 957 of 56,471 placed, 1.7% (pool 451 and 34 ties, floor 59 x 8) | S2 |
-| utilization | as the base | 61.0% | S2 |
-| data slew | Liberty limits | **0.341 ns on 13 pins at SS, over 0.32** | S2 |
-| clock slew | 60 ps at TT | **68.6 ps on 54 sinks** | S2 |
-| port registers | within 50 ps of the mean latency | **76.2 ps at SS** | S2 |
-| static IR drop | at most 3% per rail | **3.06% on VSS** | S2 |
-| equivalence, LVS, routing, crossings, bench, gatesim | as the base | passed | S2 |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 passed; electrical, clocks and ir failed (in `signoff/pending`) | S2 |
+| setup | as the base | +15.2 ps at SS; met in func and shift at SS, TT and FF | S3 |
+| hold | as the base | **-7.0 ps at FF** (24 endpoints, pipe 3 flit outputs) | S3 |
+| spares | under 2% of placed instances | 957 of 56,910 placed, 1.7% (pool 451 and 34 ties, floor 59 x 8) | S3 |
+| utilization | as the base | 61.1% | S3 |
+| data slew | Liberty limits | met at SS and TT; **0.326 ns on 12 pins at FF, over 0.32** | S3 |
+| clock slew | 60 ps at TT | 43.9 ps | S3 |
+| port registers | within 50 ps of the mean latency | **66.7 ps at SS** | S3 |
+| static IR drop | at most 3% per rail | 2.70% on VSS, 2.29% on VDD | S3 |
+| equivalence, LVS, DRC, routing, crossings, bench, gatesim, mutants | as the base | passed | S3 |
+| views | LEF, Liberty, SDC rebuilt equal | passed in a run of that check alone (`views/spare`) | S3 |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 passed; slack failed, clocks and electrical open (in `signoff/pending`), ir failed only on its pending row, which is now removed | S3 |
 
 Metal-only revision, sign-off on run M1's layout (flow at commit 235c4f6,
 six threads; `runs/m1_metal.rst`):

@@ -223,13 +223,13 @@ $(BUILD)/5_4_vt_swap.odb: $(STAMPS)/5_4_vt_swap.sha
 	  $(OPENROAD) -log $(LOGS)/5_4_vt_apply.log flow/vt_swap.tcl
 
 # CLOSING STAGE
-# The spare base closes on its routed database: long leaves beside a dummy
-# load get a buffer at their flops, leaves of late port registers take their
-# clock one level higher, and the rounds' data repair runs once more.
+# The spare base closes on its routed database, in passes: long leaves beside
+# a dummy load get a buffer at their flops, late port registers' leaves get a
+# driver of their own, and the rounds' data repair and routing run again.
 ifeq ($(SPARES),1)
 FINAL_START = $(BUILD)/5_5_close.odb
-CLOSE_VARS  = $(REPAIR_VARS) CLOSE_LEAF_REACH_UM CLOSE_PORT_LATE_PS
-export CLOSE_LEAF_REACH_UM CLOSE_PORT_LATE_PS
+CLOSE_VARS  = $(REPAIR_VARS) CLOSE_PASSES CLOSE_LEAF_REACH_UM CLOSE_PORT_LATE_PS CLOSE_STAGE_PS
+export CLOSE_PASSES CLOSE_LEAF_REACH_UM CLOSE_PORT_LATE_PS CLOSE_STAGE_PS
 
 $(STAMPS)/5_5_close.sha: $(BUILD)/5_4_vt_swap.odb FORCE
 	@$(call stamp,$@,$< flow/close_rounds.py flow/close_clock.tcl flow/repair_rounds.py flow/extract.tcl flow/route_repair.tcl flow/route_call.tcl $(SETUP_INPUTS),$(CLOSE_VARS))

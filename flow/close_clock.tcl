@@ -7,9 +7,11 @@ read_constraints
 # The spare base's repair rounds ended with two clock faults that sign-off
 # counts (run S2): leaves of the output queue's gated branches whose buffer
 # the tree builder left beside a dummy load, 45 um from their flops, and a
-# group of port registers on the host input that the tree clocks late. This
-# session mends both on the routed database and leaves the data repair to
-# flow/route_repair.tcl, which runs next on its output.
+# group of port registers on the host input that the tree clocks late. Each
+# pass of the stage mends both on the routed database and its extraction and
+# leaves the data repair to flow/route_repair.tcl, which runs next on its
+# output. With CLOSE_MEASURE set, the session writes the port registers'
+# figures (PORT_FIGURES) and changes nothing.
 set block [ord::get_db_block]
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
@@ -41,6 +43,102 @@ proc input_of {inst} {
     }
   }
   return ""
+}
+
+# LATE PORT REGISTERS
+# Sign-off holds each register at a port within 50 ps of the mean register
+# latency. A leaf whose port registers the tree clocks later than the mean by
+# more than CLOSE_PORT_LATE_PS gets a port driver: a buffer of its parent's
+# size at the centre of the late leaves of that parent, fed from the net that
+# feeds the parent, so that the leaves keep their depth but lose the parent's
+# long, loaded net. Leaves later than that by CLOSE_STAGE_PS more take the
+# driver's input one level higher still. A port driver of an earlier pass
+# whose leaves are still late moves its input one level up.
+proc instances_of {pins} {
+  set found {}
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [sta::sta_to_db_inst $cell] eq "NULL"} {
+      continue
+    }
+    dict set found [[sta::sta_to_db_inst $cell] getName] $cell
+  }
+  return $found
+}
+proc clock_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ clk \^ \(clock prop} [$path tag]]} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en rst_n presetn}} {
+    lappend inputs $port
+  }
+}
+set port_registers [dict merge \
+  [instances_of [get_fanout -from $inputs -endpoints_only -flat]] \
+  [instances_of [get_fanin -to [all_outputs] -startpoints_only -flat]]]
+set register_latency [mean_clock_arrival clk slow]
+set late {}
+set measured 0
+set latest 0.0
+set earliest 0.0
+set late_count 0
+set early_count 0
+dict for {name cell} $port_registers {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set arrival [clock_latency [$cell find_pin CLK]]
+  if {$arrival eq ""} {
+    continue
+  }
+  incr measured
+  set offset [expr {$arrival - $register_latency}]
+  set latest [expr {max($latest, $offset)}]
+  set earliest [expr {min($earliest, $offset)}]
+  if {$offset > $::env(CLOSE_PORT_LATE_PS)} {
+    dict lappend late [[$clock_pin getNet] getName] $arrival
+    incr late_count
+  }
+  if {$offset < -$::env(PORT_REGISTER_OFFSET_PS)} {
+    incr early_count
+  }
+}
+if {!$measured} {
+  error "no port register has a clk latency"
+}
+set handle [open $::env(PORT_FIGURES) w]
+puts $handle "port_registers $measured"
+puts $handle "mean_latency_ps [format %.1f $register_latency]"
+puts $handle "latest_offset_ps [format %.1f $latest]"
+puts $handle "earliest_offset_ps [format %.1f $earliest]"
+puts $handle "late_registers $late_count"
+puts $handle "early_registers $early_count"
+close $handle
+puts [exec cat $::env(PORT_FIGURES)]
+if {[info exists ::env(CLOSE_MEASURE)]} {
+  exit
 }
 
 set touched {}
@@ -128,100 +226,78 @@ foreach net [$block getNets] {
 }
 puts "clock leaves given a buffer at their flops: $split"
 
-# LATE PORT REGISTERS
-# Sign-off holds each register at a port within 50 ps of the mean register
-# latency. A leaf whose port registers the tree clocks later than the mean by
-# more than CLOSE_PORT_LATE_PS takes its clock from one level higher: its
-# buffer's input moves from its parent's net to the net that feeds the parent.
-proc instances_of {pins} {
-  set found {}
-  foreach pin $pins {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq "" || [sta::sta_to_db_inst $cell] eq "NULL"} {
-      continue
-    }
-    dict set found [[sta::sta_to_db_inst $cell] getName] $cell
-  }
-  return $found
-}
-proc clock_latency {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ slow \S+ clk \^ \(clock prop} [$path tag]]} {
-        lappend times [expr {[$path arrival] * 1e12}]
-      }
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-}
-
-set inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {scan_en rst_n presetn}} {
-    lappend inputs $port
-  }
-}
-set port_registers [dict merge \
-  [instances_of [get_fanout -from $inputs -endpoints_only -flat]] \
-  [instances_of [get_fanin -to [all_outputs] -startpoints_only -flat]]]
-set register_latency [mean_clock_arrival clk slow]
-set late {}
-set measured 0
-dict for {name cell} $port_registers {
-  set inst [sta::sta_to_db_inst $cell]
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    continue
-  }
-  set arrival [clock_latency [$cell find_pin CLK]]
-  if {$arrival eq ""} {
-    continue
-  }
-  incr measured
-  if {$arrival > $register_latency + $::env(CLOSE_PORT_LATE_PS)} {
-    dict lappend late [[$clock_pin getNet] getName] [format %.1f $arrival]
-    puts "late port register $name: [format %.1f $arrival] ps against [format %.1f $register_latency] ps"
-  }
-}
-if {!$measured} {
-  error "no port register has a clk latency"
-}
-puts "port registers on clk: $measured, mean register latency [format %.1f $register_latency] ps"
-set lifted 0
+# PORT DRIVERS
+set groups {}
 dict for {net_name arrivals} $late {
   set net [$block findNet $net_name]
   set leaf_driver [driver_of $net]
   if {$leaf_driver eq "" || [dict exists $touched $net_name]} {
-    puts "leaf $net_name: not lifted (no driver, or changed above)"
+    puts "leaf $net_name: left (no driver, or changed above)"
     continue
   }
   set leaf_input [input_of [$leaf_driver getInst]]
-  set parent_net [$leaf_input getNet]
-  set parent_driver [driver_of $parent_net]
+  set parent_driver [driver_of [$leaf_input getNet]]
   if {$parent_driver eq "" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
-    puts "leaf $net_name: not lifted (its parent is no buffer)"
+    puts "leaf $net_name: left (its parent is no buffer)"
     continue
   }
-  set grand_net [[input_of [$parent_driver getInst]] getNet]
-  $leaf_input disconnect
-  $leaf_input connect $grand_net
-  dict set touched [$parent_net getName] 1
-  dict set touched [$grand_net getName] 1
-  puts "leaf $net_name ([llength $arrivals] late port registers, up to [tcl::mathfunc::max {*}$arrivals] ps): [[$leaf_driver getInst] getName] moved from [$parent_net getName] to [$grand_net getName]"
-  incr lifted
+  dict lappend groups [[$parent_driver getInst] getName] [list $leaf_input [tcl::mathfunc::max {*}$arrivals]]
 }
-puts "leaves lifted one level: $lifted"
+set drivers 0
+set raised 0
+dict for {parent_name entries} $groups {
+  set parent [$block findInst $parent_name]
+  set parent_net [[lindex $entries 0 0] getNet]
+  set source [[input_of $parent] getNet]
+  set worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+  set up_driver [driver_of $source]
+  set up_buffer [expr {$up_driver ne "" && [string match BUF* [[[$up_driver getInst] getMaster] getName]]}]
+  if {[string match *_port_drv_* $parent_name]} {
+    if {!$up_buffer} {
+      puts "port driver $parent_name: [format %.1f $worst] ps, left (no buffer above)"
+      continue
+    }
+    set higher [[input_of [$up_driver getInst]] getNet]
+    set input [input_of $parent]
+    $input disconnect
+    $input connect $higher
+    dict set touched [$source getName] 1
+    dict set touched [$higher getName] 1
+    puts "port driver $parent_name: [format %.1f $worst] ps, moved from [$source getName] to [$higher getName]"
+    incr raised
+    continue
+  }
+  if {$worst > $register_latency + $::env(CLOSE_PORT_LATE_PS) + $::env(CLOSE_STAGE_PS) && $up_buffer} {
+    set source [[input_of [$up_driver getInst]] getNet]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    lassign [[lindex $entry 0] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $entries]
+  set buffer [odb::dbInst_create $block [$parent getMaster] [free_name ${parent_name}_port_drv]]
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block [free_name [$parent_net getName]_port]]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm [[[input_of $parent] getMTerm] getName]] connect $source
+  [$buffer findITerm [[[driver_of $parent_net] getMTerm] getName]] connect $buffer_net
+  foreach entry $entries {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  dict set touched [$parent_net getName] 1
+  dict set touched [$source getName] 1
+  dict set touched [$buffer_net getName] 1
+  lappend added $buffer
+  puts "port driver [$buffer getName]: $count leaves of $parent_name up to [format %.1f $worst] ps, fed from [$source getName]"
+  incr drivers
+}
+puts "port drivers added: $drivers, raised: $raised"
 
 # BUFFERS LEFT WITHOUT LOADS
 # A buffer whose every load moved away drives nothing, and the router stops

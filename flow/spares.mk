@@ -21,14 +21,19 @@ SPARE_FLOOR = SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_AS
   AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L BUFx2_ASAP7_75t_L
 SPARE_FLOOR_AREA_UM2 = 400
 
-# Closing stage (flow/close_clock.tcl): a slow clock leaf's flops farther than
-# this from its buffer get a buffer of their own, and a leaf whose port
-# registers are later than the mean register latency by more than this at SS
-# is clocked one level higher. Sign-off allows 50 ps either way; the pipe
-# links' registers sat 35 to 50 ps after the mean in run S2 and are left
-# alone at this setting, which a first start at 30 ps would have moved too.
+# Closing stage (flow/close_rounds.py, flow/close_clock.tcl), in passes of
+# clock edits, data repair and routing, each on the extraction of the pass
+# before. A slow clock leaf's flops farther than CLOSE_LEAF_REACH_UM from its
+# buffer get a buffer of their own. Leaves whose port registers are later
+# than the mean register latency by more than CLOSE_PORT_LATE_PS at SS get a
+# port driver at their centre beside their parent, fed one level higher when
+# they are later by CLOSE_STAGE_PS more, about one clock buffer's delay at SS.
+# Sign-off allows 50 ps either way; in run S2 the host input's registers were
+# 62 to 77 ps late and the pipe links' 35 to 49 ps.
+CLOSE_PASSES        = 2
 CLOSE_LEAF_REACH_UM = 10
-CLOSE_PORT_LATE_PS  = 42
+CLOSE_PORT_LATE_PS  = 40
+CLOSE_STAGE_PS      = 20
 
 # The spare base runs beside the base at a count of its own.
 SPARE_BUILD ?= build/spare

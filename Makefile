@@ -228,8 +228,8 @@ $(BUILD)/5_4_vt_swap.odb: $(STAMPS)/5_4_vt_swap.sha
 # driver of their own, and the rounds' data repair and routing run again.
 ifeq ($(SPARES),1)
 FINAL_START = $(BUILD)/5_5_close.odb
-CLOSE_VARS  = $(REPAIR_VARS) CLOSE_PASSES CLOSE_LEAF_REACH_UM CLOSE_PORT_LATE_PS CLOSE_STAGE_PS
-export CLOSE_PASSES CLOSE_LEAF_REACH_UM CLOSE_PORT_LATE_PS CLOSE_STAGE_PS
+CLOSE_VARS  = $(REPAIR_VARS) CLOSE_PASSES CLOSE_LEAF_REACH_UM CLOSE_PORT_LATE_PS CLOSE_RELAY_LEVELS
+export CLOSE_PASSES CLOSE_LEAF_REACH_UM CLOSE_PORT_LATE_PS CLOSE_RELAY_LEVELS
 
 $(STAMPS)/5_5_close.sha: $(BUILD)/5_4_vt_swap.odb FORCE
 	@$(call stamp,$@,$< flow/close_rounds.py flow/close_clock.tcl flow/repair_rounds.py flow/extract.tcl flow/route_repair.tcl flow/route_call.tcl $(SETUP_INPUTS),$(CLOSE_VARS))

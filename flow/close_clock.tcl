@@ -47,13 +47,8 @@ proc input_of {inst} {
 
 # LATE PORT REGISTERS
 # Sign-off holds each register at a port within 50 ps of the mean register
-# latency. A leaf whose port registers the tree clocks later than the mean by
-# more than CLOSE_PORT_LATE_PS gets a port driver: a buffer of its parent's
-# size at the centre of the late leaves of that parent, fed from the net that
-# feeds the parent, so that the leaves keep their depth but lose the parent's
-# long, loaded net. Leaves later than that by CLOSE_STAGE_PS more take the
-# driver's input one level higher still. A port driver of an earlier pass
-# whose leaves are still late moves its input one level up.
+# latency. Leaves whose port registers the tree clocks later than the mean by
+# more than CLOSE_PORT_LATE_PS get a relay (below).
 proc instances_of {pins} {
   set found {}
   foreach pin $pins {
@@ -226,7 +221,23 @@ foreach net [$block getNets] {
 }
 puts "clock leaves given a buffer at their flops: $split"
 
-# PORT DRIVERS
+# PORT RELAYS
+# The late leaves of one parent lie at the die's edge, far from the tree's
+# upper buffers, and a long loaded net reaches them. They get a relay of two
+# buffers of the parent's size: the first beside the driver
+# CLOSE_RELAY_LEVELS levels above the parent, on that driver's net, so that
+# this net only gains a short stub; the second at the late leaves' centre,
+# driving them alone. The long wire between the two has one load. The leaves
+# keep their depth when CLOSE_RELAY_LEVELS is 2 and lose one level at 3. A relay of an earlier
+# pass whose leaves are still late takes its first buffer's input one level
+# higher.
+proc buffer_driver {net} {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return $driver
+}
 set groups {}
 dict for {net_name arrivals} $late {
   set net [$block findNet $net_name]
@@ -236,40 +247,52 @@ dict for {net_name arrivals} $late {
     continue
   }
   set leaf_input [input_of [$leaf_driver getInst]]
-  set parent_driver [driver_of [$leaf_input getNet]]
-  if {$parent_driver eq "" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+  set parent_driver [buffer_driver [$leaf_input getNet]]
+  if {$parent_driver eq ""} {
     puts "leaf $net_name: left (its parent is no buffer)"
     continue
   }
   dict lappend groups [[$parent_driver getInst] getName] [list $leaf_input [tcl::mathfunc::max {*}$arrivals]]
 }
-set drivers 0
+set relays 0
 set raised 0
 dict for {parent_name entries} $groups {
   set parent [$block findInst $parent_name]
   set parent_net [[lindex $entries 0 0] getNet]
-  set source [[input_of $parent] getNet]
   set worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
-  set up_driver [driver_of $source]
-  set up_buffer [expr {$up_driver ne "" && [string match BUF* [[[$up_driver getInst] getMaster] getName]]}]
-  if {[string match *_port_drv_* $parent_name]} {
-    if {!$up_buffer} {
-      puts "port driver $parent_name: [format %.1f $worst] ps, left (no buffer above)"
+  if {[string match *_relay_far_* $parent_name]} {
+    set near [$block findInst [string map {_far_ _near_} $parent_name]]
+    set input [input_of $near]
+    set up_driver [buffer_driver [$input getNet]]
+    if {$up_driver eq ""} {
+      puts "relay $parent_name: [format %.1f $worst] ps, left (no buffer above)"
       continue
     }
+    set source [$input getNet]
     set higher [[input_of [$up_driver getInst]] getNet]
-    set input [input_of $parent]
     $input disconnect
     $input connect $higher
     dict set touched [$source getName] 1
     dict set touched [$higher getName] 1
-    puts "port driver $parent_name: [format %.1f $worst] ps, moved from [$source getName] to [$higher getName]"
+    puts "relay $parent_name: [format %.1f $worst] ps, [$near getName] moved from [$source getName] to [$higher getName]"
     incr raised
     continue
   }
-  if {$worst > $register_latency + $::env(CLOSE_PORT_LATE_PS) + $::env(CLOSE_STAGE_PS) && $up_buffer} {
-    set source [[input_of [$up_driver getInst]] getNet]
+  set source_driver [driver_of $parent_net]
+  set found 1
+  for {set level 0} {$level < $::env(CLOSE_RELAY_LEVELS)} {incr level} {
+    set above [buffer_driver [[input_of [$source_driver getInst]] getNet]]
+    if {$above eq ""} {
+      set found 0
+      break
+    }
+    set source_driver $above
   }
+  if {!$found} {
+    puts "leaves of $parent_name: [format %.1f $worst] ps, left (fewer than $::env(CLOSE_RELAY_LEVELS) buffers above)"
+    continue
+  }
+  set source [$source_driver getNet]
   set sum_x 0
   set sum_y 0
   foreach entry $entries {
@@ -278,26 +301,41 @@ dict for {parent_name entries} $groups {
     set sum_y [expr {$sum_y + $y}]
   }
   set count [llength $entries]
-  set buffer [odb::dbInst_create $block [$parent getMaster] [free_name ${parent_name}_port_drv]]
-  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  $buffer setPlacementStatus PLACED
-  set buffer_net [odb::dbNet_create $block [free_name [$parent_net getName]_port]]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm [[[input_of $parent] getMTerm] getName]] connect $source
-  [$buffer findITerm [[[driver_of $parent_net] getMTerm] getName]] connect $buffer_net
+  set master [$parent getMaster]
+  set in_name [[[input_of $parent] getMTerm] getName]
+  set out_name [[[driver_of $parent_net] getMTerm] getName]
+  set index 0
+  while {[$block findInst ${parent_name}_relay_near_$index] ne "NULL" || [$block findInst ${parent_name}_relay_far_$index] ne "NULL"} {
+    incr index
+  }
+  set near [odb::dbInst_create $block $master ${parent_name}_relay_near_$index]
+  lassign [$source_driver getAvgXY] found x y
+  $near setLocation $x $y
+  $near setPlacementStatus PLACED
+  set far [odb::dbInst_create $block $master ${parent_name}_relay_far_$index]
+  $far setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $far setPlacementStatus PLACED
+  set wire_net [odb::dbNet_create $block [free_name [$parent_net getName]_relay]]
+  $wire_net setSigType CLOCK
+  set leaf_net [odb::dbNet_create $block [free_name [$parent_net getName]_port]]
+  $leaf_net setSigType CLOCK
+  [$near findITerm $in_name] connect $source
+  [$near findITerm $out_name] connect $wire_net
+  [$far findITerm $in_name] connect $wire_net
+  [$far findITerm $out_name] connect $leaf_net
   foreach entry $entries {
     set iterm [lindex $entry 0]
     $iterm disconnect
-    $iterm connect $buffer_net
+    $iterm connect $leaf_net
   }
-  dict set touched [$parent_net getName] 1
-  dict set touched [$source getName] 1
-  dict set touched [$buffer_net getName] 1
-  lappend added $buffer
-  puts "port driver [$buffer getName]: $count leaves of $parent_name up to [format %.1f $worst] ps, fed from [$source getName]"
-  incr drivers
+  foreach net [list $parent_net $source $wire_net $leaf_net] {
+    dict set touched [$net getName] 1
+  }
+  lappend added $near $far
+  puts "relay [$far getName]: $count leaves of $parent_name up to [format %.1f $worst] ps, fed from [$source getName] through [$near getName]"
+  incr relays
 }
-puts "port drivers added: $drivers, raised: $raised"
+puts "port relays added: $relays, raised: $raised"
 
 # BUFFERS LEFT WITHOUT LOADS
 # A buffer whose every load moved away drives nothing, and the router stops

@@ -26,14 +26,15 @@ SPARE_FLOOR_AREA_UM2 = 400
 # before. A slow clock leaf's flops farther than CLOSE_LEAF_REACH_UM from its
 # buffer get a buffer of their own. Leaves whose port registers are later
 # than the mean register latency by more than CLOSE_PORT_LATE_PS at SS get a
-# port driver at their centre beside their parent, fed one level higher when
-# they are later by CLOSE_STAGE_PS more, about one clock buffer's delay at SS.
-# Sign-off allows 50 ps either way; in run S2 the host input's registers were
-# 62 to 77 ps late and the pipe links' 35 to 49 ps.
+# relay of two buffers from the net CLOSE_RELAY_LEVELS levels above their
+# parent. Sign-off allows 50 ps either way; in run S2 the host input's
+# registers were 62 to 77 ps late and the pipe links' 35 to 49 ps. On S2's
+# placement parasitics, a relay from two levels up (the leaves' own depth)
+# made the host input 13 to 24 ps earlier, from three levels up 27 to 56 ps.
 CLOSE_PASSES        = 2
 CLOSE_LEAF_REACH_UM = 10
-CLOSE_PORT_LATE_PS  = 40
-CLOSE_STAGE_PS      = 20
+CLOSE_PORT_LATE_PS  = 45
+CLOSE_RELAY_LEVELS  = 3
 
 # The spare base runs beside the base at a count of its own.
 SPARE_BUILD ?= build/spare

@@ -227,7 +227,6 @@ $(BUILD)/5_4_vt_swap.odb: $(STAMPS)/5_4_vt_swap.sha
 # a dummy load get a buffer at their flops, late port registers' leaves get a
 # driver of their own, and the rounds' data repair and routing run again.
 ifeq ($(SPARES),1)
-FINAL_START = $(BUILD)/5_5_close.odb
 CLOSE_VARS  = $(REPAIR_VARS) CLOSE_PASSES CLOSE_LEAF_REACH_UM CLOSE_PORT_LATE_PS CLOSE_RELAY_LEVELS
 export CLOSE_PASSES CLOSE_LEAF_REACH_UM CLOSE_PORT_LATE_PS CLOSE_RELAY_LEVELS
 
@@ -236,6 +235,18 @@ $(STAMPS)/5_5_close.sha: $(BUILD)/5_4_vt_swap.odb FORCE
 
 $(BUILD)/5_5_close.odb: $(STAMPS)/5_5_close.sha
 	$(PYTHON) flow/close_rounds.py --input $(BUILD)/5_4_vt_swap.odb --output $@
+
+# A last pass routes and extracts its clock edits and far-load splits before
+# the data repair, which then sees them on their wires.
+FINAL_START = $(BUILD)/5_6_trim.odb
+TRIM_VARS   = $(CLOSE_VARS) TRIM_PORT_LATE_PS TRIM_RELAY_LEVELS SPLIT_SLEW_LIMIT_PS SPLIT_SLEW_PCT
+export TRIM_PORT_LATE_PS TRIM_RELAY_LEVELS SPLIT_SLEW_LIMIT_PS SPLIT_SLEW_PCT
+
+$(STAMPS)/5_6_trim.sha: $(BUILD)/5_5_close.odb FORCE
+	@$(call stamp,$@,$< flow/close_trim.py flow/close_rounds.py flow/close_clock.tcl flow/split_slew.tcl flow/repair_rounds.py flow/extract.tcl flow/route_repair.tcl flow/route_call.tcl $(SETUP_INPUTS),$(TRIM_VARS))
+
+$(BUILD)/5_6_trim.odb: $(STAMPS)/5_6_trim.sha
+	$(PYTHON) flow/close_trim.py --input $(BUILD)/5_5_close.odb --output $@
 else
 FINAL_START = $(BUILD)/5_4_vt_swap.odb
 endif

@@ -36,6 +36,18 @@ CLOSE_LEAF_REACH_UM = 10
 CLOSE_PORT_LATE_PS  = 45
 CLOSE_RELAY_LEVELS  = 3
 
+# The last pass (flow/close_trim.py) adds relays at the leaves' own depth for
+# registers later than TRIM_PORT_LATE_PS and gives the loads of a data net
+# whose extracted slew passes SPLIT_SLEW_PCT of the limit a copy of their
+# driver. Run S4 ended its two passes 50.7 ps late at most, with net1962's 12
+# loads at 0.326 ns at FF. Its relays three levels up had put nine stubs on one
+# level-2 net, which slowed that net's other leaves, so the last pass feeds
+# its relays from level 3 instead.
+TRIM_PORT_LATE_PS   = 46
+TRIM_RELAY_LEVELS   = 2
+SPLIT_SLEW_LIMIT_PS = 320
+SPLIT_SLEW_PCT      = 80
+
 # The spare base runs beside the base at a count of its own.
 SPARE_BUILD ?= build/spare
 SPARE_THREADS = 7

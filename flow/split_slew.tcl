@@ -8,7 +8,8 @@ read_constraints
 # of a routed net past the slew limit on the extracted wires (net1962 of runs
 # S3 and S4: 12 AO21 inputs at 0.326 ns at FF behind a BUFx24 with 86 loads).
 # Such loads move to a copy of their driver at their centre, with the same
-# inputs, so that the logic is unchanged.
+# inputs, so that the logic is unchanged. A register is never copied, since
+# the copy would be a register outside the scan chains.
 set block [ord::get_db_block]
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
@@ -31,7 +32,8 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  if {$driver eq "" || [llength $loads] < 2 || [[[$driver getInst] getMaster] isBlock]} {
+  if {$driver eq "" || [llength $loads] < 2 || [[[$driver getInst] getMaster] isBlock]
+      || [[[$driver getInst] getMaster] isSequential]} {
     continue
   }
   set far {}

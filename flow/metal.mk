@@ -10,6 +10,7 @@ METAL_LOGS     = $(METAL)/logs
 METAL_REPORTS  = $(METAL)/reports
 METAL_BASE    ?= $(SPARE_BUILD)/6_final.odb
 METAL_CHANGE  ?= eco/metal/change.txt
+METAL_FIRST   ?= eco/metal/first.txt
 METAL_THREADS ?= 6
 METAL_OPENROAD = THREADS=$(METAL_THREADS) openroad -no_init -no_splash -threads $(METAL_THREADS) -exit
 METAL_SCRIPTS  = flow/eco_metal.tcl flow/metal_apply.tcl flow/eco_netlist.tcl scripts/metal_patch.py scripts/eco_patch.py \
@@ -27,13 +28,13 @@ $(METAL)/1_synth.v: $(ECO)/1_synth.v
 
 # The spare base is read, never rebuilt from here.
 $(METAL_STAMPS)/5_1_metal.sha: $(METAL)/1_synth.v FORCE
-	@$(call stamp,$@,$(METAL_BASE) $(METAL_CHANGE) $(METAL)/1_synth.v $(SPARE_BUILD)/1_synth.v \
+	@$(call stamp,$@,$(METAL_BASE) $(METAL_CHANGE) $(METAL_FIRST) $(METAL)/1_synth.v $(SPARE_BUILD)/1_synth.v \
 	  $(SPARE_BUILD)/reports/scan_chains.txt $(METAL_SCRIPTS) $(SETUP_INPUTS),$(METAL_VARS))
 
 $(METAL)/5_1_metal_unrouted.odb: $(METAL_STAMPS)/5_1_metal.sha
 	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS) $(METAL_WORK)
 	INPUT=$(METAL_BASE) OUTPUT=$@ METAL_WORK=$(METAL_WORK) METAL_REPORTS=$(METAL_REPORTS) \
-	  METAL_CHANGE=$(METAL_CHANGE) METAL_SYNTH=$(SPARE_BUILD)/1_synth.v ECO_NETLIST=$(METAL)/1_synth.v \
+	  METAL_CHANGE=$(METAL_CHANGE) METAL_FIRST=$(METAL_FIRST) METAL_SYNTH=$(SPARE_BUILD)/1_synth.v ECO_NETLIST=$(METAL)/1_synth.v \
 	  BASE_CHAINS=$(SPARE_BUILD)/reports/scan_chains.txt PYTHON=$(PYTHON) \
 	  $(METAL_OPENROAD) -log $(METAL_LOGS)/5_1_metal.log flow/eco_metal.tcl
 
@@ -54,7 +55,7 @@ TRIAL_MARGIN_PS ?= 10
 metal-trial: $(METAL)/1_synth.v
 	@mkdir -p $(TRIAL)/reports $(TRIAL)/logs
 	INPUT=$(TRIAL_BASE) METAL_WORK=$(TRIAL)/work METAL_REPORTS=$(TRIAL)/reports TRIAL_MARGIN_PS=$(TRIAL_MARGIN_PS) \
-	  METAL_CHANGE=$(METAL_CHANGE) METAL_SYNTH=$(SPARE_BUILD)/1_synth.v \
+	  METAL_CHANGE=$(METAL_CHANGE) METAL_FIRST=$(METAL_FIRST) METAL_SYNTH=$(SPARE_BUILD)/1_synth.v \
 	  BASE_CHAINS=$(SPARE_BUILD)/reports/scan_chains.txt PYTHON=$(PYTHON) \
 	  $(METAL_OPENROAD) -log $(TRIAL)/logs/trial.log flow/metal_trial.tcl
 

@@ -19,10 +19,14 @@ proc find_iterm {inst_name pin} {
 proc apply_metal_change {work reports} {
   set block [ord::get_db_block]
   write_eco_netlist $work/base.netlist
+  set first {}
+  if {[info exists ::env(METAL_FIRST)] && $::env(METAL_FIRST) ne ""} {
+    set first [list --first $::env(METAL_FIRST)]
+  }
   exec $::env(PYTHON) scripts/metal_patch.py --dump $work/base.netlist --change $::env(METAL_CHANGE) \
     --synth $::env(METAL_SYNTH) --liberty {*}$::env(SLOW_LIBS) --chains $::env(BASE_CHAINS) \
     --chains-out $reports/scan_chains.txt --patch $work/metal.patch --names $work/flop_names.txt \
-    --report $reports/metal_cells.txt >@ stdout 2>@ stderr
+    --report $reports/metal_cells.txt {*}$first >@ stdout 2>@ stderr
 
   set handle [open $work/metal.patch]
   set lines [split [string trimright [read $handle] "\n"] "\n"]

@@ -36,12 +36,16 @@ POOL = {
     "OR4x1_ASAP7_75t_SL": 6,
     "BUFx2_ASAP7_75t_SL": 12,
 }
+# Floor spares stand on a 20 um grid over the whole die. Only their buffers
+# serve the change, near head registers far from the pool.
+FLOOR = {"BUFx2_ASAP7_75t_L": 59}
+SPARES = {**POOL, **FLOOR}
 RESERVED = {"BUFx8_ASAP7_75t_L"}
 FLOP = "SDFHx1_ASAP7_75t_L"
 
 
 def limit(master):
-    return 0 if master in RESERVED else POOL[master] * 2 // 3
+    return 0 if master in RESERVED else SPARES[master] * 2 // 3
 
 
 class ChangeError(Exception):
@@ -174,8 +178,8 @@ class Applier:
         if name in self.new or name in self.design.cells:
             self.fail(line, f"cell {name} exists already")
             return
-        if master not in POOL:
-            self.fail(line, f"{master} is not in the spare pool")
+        if master not in SPARES:
+            self.fail(line, f"{master} is not a spare of the pool or the floor")
             return
         lib = self.library.cell(master)
         outputs = {pin: value for pin, value in pins.items() if pin in lib.outputs}
@@ -466,11 +470,11 @@ def main():
         applier.apply(args.change)
         problems = list(applier.errors)
 
-        # POOL USE
-        print(f"{'cell':24} {'used':>5} {'limit':>5} {'pool':>5}")
-        for master in POOL:
+        # SPARE USE
+        print(f"{'cell':24} {'used':>5} {'limit':>5} {'spares':>6}")
+        for master in SPARES:
             used = applier.counts[master]
-            print(f"{master:24} {used:5} {limit(master):5} {POOL[master]:5}")
+            print(f"{master:24} {used:5} {limit(master):5} {SPARES[master]:6}")
             if used > limit(master):
                 problems.append(f"{master}: {used} used, at most {limit(master)} allowed")
         print(f"{'total':24} {sum(applier.counts.values()):5}")

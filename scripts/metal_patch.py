@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--names", required=True, help="spare flop to register name, for the proof")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--first", help="new gates bound ahead of the rest, in this order")
     args = parser.parse_args()
 
     library = eco_logic.Library(args.liberty)
@@ -177,8 +178,10 @@ def main():
         return tie.pins["L"]
 
     # PLACES
-    # A new cell goes near the base cells that its pins reach: the drivers of
-    # its inputs and the cells whose pins move onto its output.
+    # A new gate goes where it adds the least wire. An input from the base
+    # joins a net that is already routed, so it costs the distance to the
+    # nearest pin of that net; the gate's own output net costs its half
+    # perimeter over the pins known so far.
     gates = [item for item in items if item[0] in ("gate", "flop")]
     output_net = {}
     for kind, name, master, pins in gates:
@@ -188,56 +191,111 @@ def main():
             raise SystemExit(f"metal: {name} must drive one new net")
         output_net[name] = (outputs[0], pins[outputs[0]])
     drives = {text: name for name, (_, text) in output_net.items()}
-    anchors = {name: [] for _, name, _, _ in gates}
+
+    def net_points(net):
+        members = [design.driver.get(net)] + design.loads.get(net, [])
+        return [(design.cells[member[0]].x, design.cells[member[0]].y) for member in members
+                if member and member[0] and not member[0].startswith("spare_")]
+
+    inputs = {name: [] for _, name, _, _ in gates}
+    drivers = {name: [] for _, name, _, _ in gates}
+    loads = {name: [] for _, name, _, _ in gates}
     for kind, name, master, pins in gates:
         for pin, value in pins.items():
             if value.startswith(("pin:", "port:", "top:")):
-                driver = design.driver.get(signal(value))
+                net = signal(value)
+                points = net_points(net)
+                if points:
+                    inputs[name].append(points)
+                driver = design.driver.get(net)
                 if driver and driver[0]:
-                    anchors[name].append((design.cells[driver[0]].x, design.cells[driver[0]].y))
+                    drivers[name].append((design.cells[driver[0]].x, design.cells[driver[0]].y))
     for item in items:
         if item[0] == "reconnect" and item[2] in drives:
-            local = item[1].rpartition("/")[0]
-            cell = base_cell(local)
-            anchors[drives[item[2]]].append((cell.x, cell.y))
+            cell = base_cell(item[1].rpartition("/")[0])
+            loads[drives[item[2]]].append((cell.x, cell.y))
         elif item[0] == "output" and item[2] in drives:
             local, pin = port_drivers.get(item[1], ("", ""))
             if local:
                 cell = base_cell(local)
-                anchors[drives[item[2]]].append((cell.x, cell.y))
+                loads[drives[item[2]]].append((cell.x, cell.y))
+    readers = {name: set() for _, name, _, _ in gates}
+    sources = {name: set() for _, name, _, _ in gates}
+    for kind, name, master, pins in gates:
+        for value in pins.values():
+            if value in drives and drives[value] != name:
+                sources[name].add(drives[value])
+                readers[drives[value]].add(name)
 
     binding = {}
     places = {}
+
+    def half_perimeter(points):
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    def wire(name, point, input_weight=1):
+        cost = 0
+        for points in inputs[name]:
+            cost += input_weight * min(manhattan(point, other) for other in points)
+        for source in sources[name]:
+            if source in places:
+                cost += manhattan(point, places[source])
+        known = loads[name] + [places[reader] for reader in readers[name] if reader in places]
+        if known:
+            cost += half_perimeter(known + [point])
+        return cost
+
+    def known(name):
+        return bool(inputs[name] or loads[name] or any(other in places for other in sources[name] | readers[name]))
+
+    def take(name, spare):
+        free[spare.master].remove(spare)
+        binding[name] = spare
+        places[name] = (spare.x, spare.y)
 
     def bind(name, master, point):
         candidates = free.get(master)
         if not candidates:
             raise SystemExit(f"metal: no spare {master} left for {name}")
-        spare = min(candidates, key=lambda cell: (not cell.name.startswith("spare_pool_"),
-                                                  manhattan((cell.x, cell.y), point), cell.name))
-        candidates.remove(spare)
-        binding[name] = spare
-        places[name] = (spare.x, spare.y)
+        take(name, min(candidates, key=lambda cell: (not cell.name.startswith("spare_pool_"),
+                                                    manhattan((cell.x, cell.y), point), cell.name)))
 
-    # Gates with base anchors first, most anchors first; the rest near the
-    # spares of the gates that they connect to.
-    pending = sorted(gates, key=lambda item: (-len(anchors[item[1]]), item[1]))
-    neighbours = {name: set() for _, name, _, _ in gates}
-    for kind, name, master, pins in gates:
-        for value in pins.values():
-            if value in drives and drives[value] != name:
-                neighbours[name].add(drives[value])
-                neighbours[drives[value]].add(name)
-    def known_points(name):
-        return anchors[name] + [places[other] for other in neighbours[name] if other in places]
+    def bind_by_wire(name, master, input_weight=1):
+        candidates = free.get(master)
+        if not candidates:
+            raise SystemExit(f"metal: no spare {master} left for {name}")
+        take(name, min(candidates, key=lambda cell: (not cell.name.startswith("spare_pool_"),
+                                                    wire(name, (cell.x, cell.y), input_weight), cell.name)))
 
+    # The gates of the slot-order paths come first, in the given order. Then
+    # the pool gates, those with most base pins first, each next to gates
+    # already bound. Floor gates come last: they buffer a weak driver far
+    # from the pool, so their input wire counts twice.
+    masters = {name: master for _, name, master, _ in gates}
+    pool_masters = {cell.master for cells in free.values() for cell in cells if cell.name.startswith("spare_pool_")}
+    first = []
+    if args.first:
+        for line in Path(args.first).read_text().splitlines():
+            line = line.split("#", 1)[0].strip()
+            if line:
+                if line not in masters:
+                    raise SystemExit(f"metal: {args.first} names no new gate {line}")
+                first.append(line)
+    for name in first:
+        bind_by_wire(name, masters[name])
+    pending = sorted((item for item in gates if item[1] not in binding and item[2] in pool_masters),
+                     key=lambda item: (-(len(inputs[item[1]]) + len(loads[item[1]])), item[1]))
     while pending:
-        index = next((index for index, item in enumerate(pending) if known_points(item[1])), 0)
+        index = next((index for index, item in enumerate(pending) if known(item[1])), 0)
         kind, name, master, pins = pending.pop(index)
-        points = known_points(name)
-        point = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points)) \
-            if points else centre
-        bind(name, master, point)
+        if known(name):
+            bind_by_wire(name, master)
+        else:
+            bind(name, master, centre)
+    for kind, name, master, pins in sorted(item for item in gates if item[1] not in binding):
+        bind_by_wire(name, master, input_weight=2)
 
     # PATCH
     lines = []

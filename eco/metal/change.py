@@ -54,6 +54,13 @@ KEPT_TERMS_S1 = {(1, 1): ("done[5]", "_1756_/B"), (1, 2): ("done[6]", "_1753_/B"
 # commit_set[s][p] where the base has it, for the pipes whose pass gate
 # folds the commit term in. The others are inverted from ~commit_set.
 COMMIT_SET = {(2, 3): "_1317_", (3, 3): "_1730_"}
+# On the slot-order paths the commit term is taken again as an AND2 of the
+# two inputs of the base ~commit_set NAND2 (its slot term and take_commit),
+# which skips the slow NAND2 and the inverter after it.
+COMMIT_SET_INPUTS = {
+    (2, 0): ("_1258_", "_1312_"), (3, 0): ("_1257_", "_1312_"),
+    (2, 1): ("_1219_", "_1305_"), (3, 1): ("_1222_", "_1305_"),
+}
 FOLDED_SLOTS = {2, 3}
 
 ACK_TERM = {  # acked[s][p] | ack_set[s][p], and the pin of the fully_acked[s] cone that reads it
@@ -117,6 +124,12 @@ def head_mask(p, q):
     return f"top:head_data[{128 * (3 - p) + 122 + q}]"
 
 
+# The head registers of pipes 0 and 3 stand far from the pool, behind an
+# INVx1 each. Their mask bits reach the pool through a floor BUFx2 near the
+# register, so that the long wire and the pool loads hang off the buffer.
+BUFFERED_HEADS = {0, 3}
+
+
 def register(name):
     return f"{name}$_SDFF_PP0_"
 
@@ -128,6 +141,10 @@ class Change:
     def gate(self, name, master, output, **pins):
         inputs = " ".join(f"{pin}={signal}" for pin, signal in pins.items())
         self.lines.append(f"gate {name} {master}_ASAP7_75t_SL {inputs} {output}=net:{name}")
+        return f"net:{name}"
+
+    def floor_buffer(self, name, source):
+        self.lines.append(f"gate {name} BUFx2_ASAP7_75t_L A={source} Y=net:{name}")
         return f"net:{name}"
 
     def flop(self, name, data):
@@ -157,11 +174,18 @@ def build():
     # port net is the root of the reset tree and is already late and loaded.
     rst = gate("eco_reset", "INVx1", "Y", A=NOT_RESET)
 
+    # HEAD MASK BUFFERS
+    head = {}
+    for p in PIPES:
+        for q in PIPES:
+            head[p, q] = change.floor_buffer(f"eco_head_mask_p{p}_q{q}", head_mask(p, q)) \
+                if p in BUFFERED_HEADS else head_mask(p, q)
+
     # OWN MASK BIT
     # The pass terms carry no reset. Every register they reach through the
     # base logic takes its reset in the last base gate, and rst arrives late
     # in the layout.
-    pass_mask = {p: gate(f"eco_pass_mask_p{p}", "INVx1", "Y", A=head_mask(p, p)) for p in PIPES}
+    pass_mask = {p: gate(f"eco_pass_mask_p{p}", "INVx1", "Y", A=head[p, p]) for p in PIPES}
 
     # DONE SET
     # A pass joins commit_set in done_set, so every done_after and kept term
@@ -172,8 +196,13 @@ def build():
     unset = {}
     for (s, p), term in TOKEN_SET.items():
         if s in FOLDED_SLOTS:
-            commit = pin(COMMIT_SET[s, p]) if (s, p) in COMMIT_SET else gate(
-                f"eco_commit_s{s}_p{p}", "INVx1", "Y", A=pin(COMMIT_SET_N[s, p]))
+            if (s, p) in COMMIT_SET:
+                commit = pin(COMMIT_SET[s, p])
+            elif (s, p) in COMMIT_SET_INPUTS:
+                slot_term, take = COMMIT_SET_INPUTS[s, p]
+                commit = gate(f"eco_commit_s{s}_p{p}", "AND2x2", "Y", A=pin(slot_term), B=pin(take))
+            else:
+                commit = gate(f"eco_commit_s{s}_p{p}", "INVx1", "Y", A=pin(COMMIT_SET_N[s, p]))
             unset[s, p] = gate(f"eco_unset_s{s}_p{p}", "AOI21x1", "Y", A1=pin(term), A2=pass_mask[p], B=commit)
         else:
             no_pass = gate(f"eco_no_pass_s{s}_p{p}", "NAND2x1", "Y", A=pin(term), B=pass_mask[p])
@@ -210,9 +239,9 @@ def build():
     for s in SLOTS:
         for q in PIPES:
             low = gate(f"eco_mask_low_s{s}_q{q}", "AOI22x1", "Y",
-                       A1=token_set[s, 0], A2=head_mask(0, q), B1=token_set[s, 1], B2=head_mask(1, q))
+                       A1=token_set[s, 0], A2=head[0, q], B1=token_set[s, 1], B2=head[1, q])
             high = gate(f"eco_mask_high_s{s}_q{q}", "AOI22x1", "Y",
-                        A1=token_set[s, 2], A2=head_mask(2, q), B1=token_set[s, 3], B2=head_mask(3, q))
+                        A1=token_set[s, 2], A2=head[2, q], B1=token_set[s, 3], B2=head[3, q])
             claimed = gate(f"eco_mask_claimed_s{s}_q{q}", "NAND2x1", "Y", A=low, B=high)
             keep = gate(f"eco_mask_keep_s{s}_q{q}", "NOR2x1", "Y", A=alloc_or_reset[s], B=f"net:mask[{s}][{q}]")
             data = gate(f"eco_mask_d_s{s}_q{q}", "AO21x1", "Y", A1=not_busy[s], A2=claimed, B=keep)
@@ -225,10 +254,10 @@ def build():
     # TOKENS AND CANDIDATES
     # A pass sends no token, so the token_set term of each pipe takes its own
     # mask bit wherever token_sent and candidate read it.
-    change.reconnect(TOKEN_OR3, gate("eco_token_s0_p0", "NAND2x1", "Y", A=pin(TAKE_BARRIER[0]), B=head_mask(0, 0)))
+    change.reconnect(TOKEN_OR3, gate("eco_token_s0_p0", "NAND2x1", "Y", A=pin(TAKE_BARRIER[0]), B=head[0, 0]))
     for (s, p), (term, pins) in TOKEN_PINS.items():
         source = token_set[s, p] if term == TOKEN_SET[s, p] else pin(term)
-        masked = gate(f"eco_token_s{s}_p{p}", "AND2x2", "Y", A=source, B=head_mask(p, p))
+        masked = gate(f"eco_token_s{s}_p{p}", "AND2x2", "Y", A=source, B=head[p, p])
         for reader in pins:
             change.reconnect(reader, masked)
 
@@ -264,7 +293,7 @@ def build():
     # implies commit_ok, which lets one AO22 carry both terms.
     for p in PIPES:
         change.output(f"sel[{3 * p + 1}]", gate(
-            f"eco_sel_p{p}", "AO22x1", "Y", A1=pin(TAKE_BARRIER[p]), A2=head_mask(p, p),
+            f"eco_sel_p{p}", "AO22x1", "Y", A1=pin(TAKE_BARRIER[p]), A2=head[p, p],
             B1=pin(TAKE_COMMIT[p]), B2=pin(COMMIT_OK[p])))
 
     # SUPERSEDED

@@ -4,8 +4,8 @@ Barrier-rule change as a metal-only patch
 The barrier-rule revision of the injection controller (the patch to
 ``cfgseq_inject_ctrl``) is applied to the existing controller netlist with
 spare cells and reconnections only. Every new gate is a spare cell of the pool
-placed near the controller, and every other change moves an input pin of an
-existing cell. No cell is added, removed or resized. The change is written by
+placed near the controller, but for eight buffers from the floor spares, and
+every other change moves an input pin of an existing cell. No cell is added, removed or resized. The change is written by
 hand in ``change.py``, which emits ``change.txt``, and a SAT proof checks the
 patched netlist against the patched RTL.
 
@@ -67,10 +67,13 @@ term. ``unset`` is built in one of two ways:
 * Slots 0 and 1: ``NAND2(token_set, ~m)`` followed by ``AND2x2`` with
   ``~commit_set``, two spare levels after ``token_set``.
 * Slots 2 and 3: ``AOI21(token_set, ~m, commit_set)``, one spare level after
-  ``token_set``. The ``commit_set`` input is an inverter of ``~commit_set``
-  (the commit path is earlier than ``token_set``), or the base AND2 that
-  already holds ``commit_set`` for pipe 3. The AOI21x1 share of the pool
-  covers only these eight.
+  ``token_set``. For pipe 3 the ``commit_set`` input is the base AND2 that
+  already holds it. For pipes 0 and 1 it is a spare AND2x2 of the two inputs
+  of the base ``~commit_set`` NAND2, the slot term and ``take_commit``. The
+  routed layout of M1 showed this commit path to be the late one there: the
+  weak NAND2 and an inverter after it put ``oldest[0]`` 44.5 ps over the
+  limit. For pipe 2 it stays an inverter of ``~commit_set``, whose paths keep
+  more than 120 ps. The AOI21x1 share of the pool covers only these eight.
 
 The ``kept`` term of slot 2 pipe 3 is built in the base from ``take_commit``
 and the candidate bit instead of ``~commit_set``. It is rebuilt as a NAND2 of
@@ -136,6 +139,12 @@ loads, the pass gate and the copy, and loses the token pins that move.
   commit_ok`` (``take_commit`` implies ``commit_ok``) drives the output in
   place of the old gate, which has no other load inside the controller.
 
+The head mask bits of pipes 0 and 3 are driven by INVx1 cells beside head
+registers 60 to 110 um from the pool, and each kind bit feeds ten spare gates.
+In M1 their slew at the pool reached 0.504 ns. Each of these eight bits now
+passes a floor BUFx2 near its register, and the spare gates read the buffer.
+The bits of pipes 1 and 2 stay unbuffered.
+
 The reset for these gates is taken from the controller's own ``~rst``
 inverter (``_1661_``) and one spare inverter, not from the ``rst`` port. The
 port net is the root of the reset tree, and loads on it slowed a reset path
@@ -193,18 +202,18 @@ outputs left open in the layout.
 Spare cells used
 ----------------
 
-At most two thirds of each type may be used. The BUFx8 is kept for the scan
-enable of the mask flops.
+At most two thirds of each type may be used, in the pool and on the floor.
+The BUFx8 is kept for the scan enable of the mask flops.
 
 =================  ====  =========  =====
 Cell               Used  Available  Limit
 =================  ====  =========  =====
 SDFHx1 (L)           16         24     16
 BUFx8 (L)             0          1      0
-INVx1                15         24     16
+INVx1                11         24     16
 NAND2x1              30         60     40
 NOR2x1               30         48     32
-AND2x2               24         48     32
+AND2x2               28         48     32
 OR2x2                24         36     24
 AOI22x1              32         48     32
 AO22x1                6         24     16
@@ -217,9 +226,10 @@ AND3x1                0         12      8
 AND4x1                4         12      8
 OR4x1                 2          6      4
 BUFx2                 8         12      8
+BUFx2 (floor, L)      8         59     39
 =================  ====  =========  =====
 
-The change uses 200 gates and 16 flops, reconnects 82 pins, moves four outputs
+The change uses 208 gates and 16 flops, reconnects 82 pins, moves four outputs
 and supersedes nine gates. The mask logic alone takes 80 gates and the
 acknowledge test 16. SDFHx1, OR2x2, AOI22x1, AO21x1, AOI21x1 and BUFx2 are at
 their limit, and there is room in NAND2x1, AND2x2, AO22x1, AO32x1, NAND3x1,

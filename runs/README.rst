@@ -30,6 +30,7 @@ S1    1205679 7       tree      0.0            0.0         0.0           not run
 S2    975f8a5 7       sign-off  +14.1          0.0         +1.9          0        0                       56,471 placed 61.0%
 S3    ac37f60 7       sign-off  +15.2          0.0         -7.0          0        0                       56,910 placed 61.1%
 M1    235c4f6 6       sign-off  -44.5          -81.1       -1.6          0        0 (router)              56,471 placed 61.0%
+M2    70fea2b 6       final     -5.5           -12.9       -7.0          0        0 (router)              56,910 placed 61.1%
 R11   1205679 8       swap      +7.6           0.0         +4.1          0        0                       not counted   59.9%
 R11   1205679 8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
 ===== ======= ======= ========= ============== =========== ============= ======== ======================= ============= ============
@@ -82,6 +83,11 @@ R11   1205679 8       sign-off  +7.6           0.0         +4.1          0      
   Sign-off's figures: setup, hold, data slew, clock slew, port skew and
   static drop missed (not signed off); frozen, equivalence, LVS and routing
   passed.
+- M2: ``m2_metal.rst``. The metal-only revision on S3's final database,
+  with the flow's own extraction (no sign-off run): the slot-order paths
+  and the head mask slew of pipes 0 and 3 met. Setup missed on four of S3's
+  pipe 2 head registers and slew on pipe 1's mask bits, and hold is S3's
+  own.
 - R11: ``r11_base.rst``. The base rebuilt with the flow of release 1.1 at
   eight threads, beside S2: every committed stage report of R9 repeated
   byte for byte. The first row is the flow's own after the swap; the

@@ -198,7 +198,6 @@ def main():
                 if member and member[0] and not member[0].startswith("spare_")]
 
     inputs = {name: [] for _, name, _, _ in gates}
-    drivers = {name: [] for _, name, _, _ in gates}
     loads = {name: [] for _, name, _, _ in gates}
     for kind, name, master, pins in gates:
         for pin, value in pins.items():
@@ -207,9 +206,6 @@ def main():
                 points = net_points(net)
                 if points:
                     inputs[name].append(points)
-                driver = design.driver.get(net)
-                if driver and driver[0]:
-                    drivers[name].append((design.cells[driver[0]].x, design.cells[driver[0]].y))
     for item in items:
         if item[0] == "reconnect" and item[2] in drives:
             cell = base_cell(item[1].rpartition("/")[0])

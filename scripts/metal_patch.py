@@ -192,10 +192,22 @@ def main():
         output_net[name] = (outputs[0], pins[outputs[0]])
     drives = {text: name for name, (_, text) in output_net.items()}
 
+    # Pins that the change takes off their nets leave the routed wire with
+    # them, so they give no place to join. M2 bound the sel[7] AO22 beside the
+    # superseded sel driver, 8 um off the rest of take_barrier[2]'s net.
+    leaving = set()
+    for item in items:
+        if item[0] == "reconnect":
+            local, _, pin_name = item[1].rpartition("/")
+            leaving.add((base_cell(local).name, pin_name))
+        elif item[0] == "supersede":
+            cell = base_cell(item[1])
+            leaving.update((cell.name, pin_name) for pin_name in cell.pins)
+
     def net_points(net):
         members = [design.driver.get(net)] + design.loads.get(net, [])
         return [(design.cells[member[0]].x, design.cells[member[0]].y) for member in members
-                if member and member[0] and not member[0].startswith("spare_")]
+                if member and member[0] and not member[0].startswith("spare_") and member not in leaving]
 
     inputs = {name: [] for _, name, _, _ in gates}
     loads = {name: [] for _, name, _, _ in gates}

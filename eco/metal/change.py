@@ -124,10 +124,10 @@ def head_mask(p, q):
     return f"top:head_data[{128 * (3 - p) + 122 + q}]"
 
 
-# The head registers of pipes 0 and 3 stand far from the pool, behind an
+# The head registers of pipes 0, 1 and 3 stand far from the pool, behind an
 # INVx1 each. Their mask bits reach the pool through a floor BUFx2 near the
 # register, so that the long wire and the pool loads hang off the buffer.
-BUFFERED_HEADS = {0, 3}
+BUFFERED_HEADS = {0, 1, 3}
 
 
 def register(name):

@@ -375,10 +375,10 @@ LEF, Liberty and SDC files are committed under ``views/spare`` and
 - The spare base shares the base's netlist, floorplan, pin placement and
   supply grid, so both pairs have the same ports, pins, pin order, outline
   and supply straps. The committed LEF abstracts of the base and the spare
-  base (run S3, as S2's before it) are equal byte for byte. The Liberty
-  abstracts differ in their timing. The committed views of the spare base
-  are S3's, while the metal-only revision's (``views/metal``) are run M1's,
-  made on S2.
+  base (run S4, as S2's and S3's before it) are equal byte for byte. The
+  Liberty abstracts differ in their timing. The committed views of the spare
+  base are S4's, while the metal-only revision's (``views/metal``) are run
+  M1's, made on S2.
 - The metal-only revision keeps every cell of the spare base in its place,
   fill included, with the same master, and its stage stops if one moves or
   changes. It routes signals on M2 to M7 only (the flow's routing layers), so

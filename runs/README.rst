@@ -29,6 +29,7 @@ R10   a924ff9   8       sign-off  +7.6           0.0         +4.1          0    
 S1    1205679 7       tree      0.0            0.0         0.0           not run  not run                 61,053        60.6%
 S2    975f8a5 7       sign-off  +14.1          0.0         +1.9          0        0                       56,471 placed 61.0%
 S3    ac37f60 7       sign-off  +15.2          0.0         -7.0          0        0                       56,910 placed 61.1%
+S4    f13a77c 7       sign-off  +12.8          0.0         +2.5          0        0                       57,380 placed 61.2%
 M1    235c4f6 6       sign-off  -44.5          -81.1       -1.6          0        0 (router)              56,471 placed 61.0%
 M2    70fea2b 6       final     -5.5           -12.9       -7.0          0        0 (router)              56,910 placed 61.1%
 R11   1205679 8       swap      +7.6           0.0         +4.1          0        0                       not counted   59.9%
@@ -79,6 +80,12 @@ R11   1205679 8       sign-off  +7.6           0.0         +4.1          0      
   ``5_5_close`` at seven threads (flow of commit ac37f60). Sign-off's figures: clock slew, data slew at
   SS and static drop now met; hold at FF, data slew at FF and port register
   skew missed (not signed off).
+- S4: ``s4_close.rst``. S2's folder taken on by the closing stage in two
+  passes with port relays and a last pass that extracts its edits before its
+  repair, at seven threads (flow of commit f13a77c). Sign-off's figures:
+  setup, hold, data slew and clock slew met at every corner; port register
+  skew missed at SS by 3.3 ps and static drop on VSS by 0.08 % (not signed
+  off).
 - M1: ``m1_metal.rst``. The metal-only revision on S2's final database.
   Sign-off's figures: setup, hold, data slew, clock slew, port skew and
   static drop missed (not signed off); frozen, equivalence, LVS and routing

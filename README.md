@@ -48,19 +48,21 @@ in func and shift at SS, TT and FF, with the locked outline goal met
   the controller and 59 floor clusters (*cfgseq block specification*, Spare
   cells). Its first layout, S2 (`runs/s2_spare.rst`), met setup and hold and
   missed data slew, clock slew at TT, port register skew and static drop. A
-  closing stage on S2's routed database (`5_5_close`, run S3,
-  `runs/s3_close.rst`, flow of commit ac37f60) mended the clock slew
-  (43.9 ps at TT), the data slew at SS and the drop (2.70 % on VSS), and
-  left hold at FF (-7.0 ps on 24 endpoints), data slew at FF (0.326 ns on
-  12 pins) and port register skew (66.7 ps at SS), which stand in
-  `signoff/pending`. The metal-only revision (`cfgseq_metal`) is derived by
-  hand (`eco/metal`), proved against the patched RTL, and missed setup by
-  1.1 ps in its trial on S2 on placement estimates after 17 flavour swaps of
-  base cells (trial T3). Routed on S2 (run M1, `runs/m1_metal.rst`) it passes
-  the frozen check (no cell added, moved or resized; base layers and clock
-  tree kept), equivalence, LVS and routing, and misses setup by 44.5 ps at
-  SS, hold by 1.6 ps at FF and data slew, besides S2's own items. This is
-  its first routed attempt; it has not been made on S3.
+  closing stage on S2's routed database mends these in passes of clock
+  edits, data repair and routing, each on the extraction of the one before
+  (run S4, `runs/s4_close.rst`, flow of commit f13a77c). S4 meets setup,
+  hold, data slew and clock slew at every corner, and misses port register
+  skew at SS by 3.3 ps (53.3 ps, met at TT and FF) and static drop on VSS
+  by 0.08 % (3.08 %), both in `signoff/pending`. The earlier closing run S3
+  (`runs/s3_close.rst`) is kept as a record. The metal-only revision
+  (`cfgseq_metal`) is derived by hand (`eco/metal`) and proved against the
+  patched RTL. Routed on S2 (run M1, `runs/m1_metal.rst`) it passed the
+  frozen check (no cell added, moved or resized; base layers and clock tree
+  kept), equivalence, LVS and routing, and missed setup by 44.5 ps at SS.
+  A second form of the change, routed on S3 (run M2, `runs/m2_metal.rst`,
+  flow figures only, no sign-off run), met the slot-order paths (+14.0 ps)
+  and missed setup by 5.5 ps on four pipe 2 head registers and data slew on
+  pipe 1's mask bits.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%
@@ -116,26 +118,26 @@ R9f for the earlier runs):
 | DRC, LVS, IR | as the base | passed | R9g |
 | views | LEF, Liberty, SDC rebuilt equal | passed (`views/eco`) | R9g |
 
-Spare base, sign-off on run S3's layout (S2 and the closing stage, flow at
-commit ac37f60, seven threads; `runs/s3_close.rst`). The picture is S3's
-routed GDS; the pool lies at the south end of the centre channel, among the
-controller's cells.
+Spare base, sign-off on run S4's layout (S2 and the closing stage in
+passes, flow at commit f13a77c, seven threads; `runs/s4_close.rst`). The
+picture is S4's routed GDS; the pool lies at the south end of the centre
+channel, among the controller's cells.
 
-<img src="runs/s3/6_final.png" width="600" alt="cfgseq_spare routed, run S3">
+<img src="runs/s4/6_final.png" width="600" alt="cfgseq_spare routed, run S4">
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | as the base | +15.2 ps at SS; met in func and shift at SS, TT and FF | S3 |
-| hold | as the base | **-7.0 ps at FF** (24 endpoints, pipe 3 flit outputs) | S3 |
-| spares | under 2% of placed instances | 957 of 56,910 placed, 1.7% (pool 451 and 34 ties, floor 59 x 8) | S3 |
-| utilization | as the base | 61.1% | S3 |
-| data slew | Liberty limits | met at SS and TT; **0.326 ns on 12 pins at FF, over 0.32** | S3 |
-| clock slew | 60 ps at TT | 43.9 ps | S3 |
-| port registers | within 50 ps of the mean latency | **66.7 ps at SS** | S3 |
-| static IR drop | at most 3% per rail | 2.70% on VSS, 2.29% on VDD | S3 |
-| equivalence, LVS, DRC, routing, crossings, bench, gatesim, mutants | as the base | passed | S3 |
-| views | LEF, Liberty, SDC rebuilt equal | passed in a run of that check alone (`views/spare`) | S3 |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 passed; slack failed, clocks and electrical open (in `signoff/pending`), ir failed only on its pending row, which is now removed | S3 |
+| setup | as the base | +12.8 ps at SS; met in func and shift at SS, TT and FF | S4 |
+| hold | as the base | +2.5 ps at FF; met in both modes at every corner | S4 |
+| spares | under 2% of placed instances | 957 of 57,380 placed, 1.7% (pool 451 and 34 ties, floor 59 x 8) | S4 |
+| utilization | as the base | 61.2% | S4 |
+| data slew | Liberty limits | met at SS, TT and FF | S4 |
+| clock slew | 60 ps at TT | 39.3 ps | S4 |
+| port registers | within 50 ps of the mean latency | **53.3 ps at SS** (59 of 784 over); 38.9 ps at TT, 31.3 ps at FF | S4 |
+| static IR drop | at most 3% per rail | **3.08% on VSS** (21.5 mV at `delaybuf_10_clk`), 2.50% on VDD | S4 |
+| equivalence, LVS, DRC, routing, crossings, bench, gatesim, mutants | as the base | passed | S4 |
+| views | LEF, Liberty, SDC rebuilt equal | passed (`views/spare`) | S4 |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 passed; clocks open (port skew, in `signoff/pending`); ir failed (drop, now in `signoff/pending`); slack and electrical failed only on their pending rows from S3, which S4 meets, and the rows are removed | S4 |
 
 Metal-only revision, sign-off on run M1's layout (flow at commit 235c4f6,
 six threads; `runs/m1_metal.rst`):

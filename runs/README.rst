@@ -32,6 +32,7 @@ S3    ac37f60 7       sign-off  +15.2          0.0         -7.0          0      
 S4    f13a77c 7       sign-off  +12.8          0.0         +2.5          0        0                       57,380 placed 61.2%
 M1    235c4f6 6       sign-off  -44.5          -81.1       -1.6          0        0 (router)              56,471 placed 61.0%
 M2    70fea2b 6       final     -5.5           -12.9       -7.0          0        0 (router)              56,910 placed 61.1%
+M3    ffbccd4 6       final     -3.4           -3.4        -3.2          0        0 (router)              57,380 placed 61.2%
 R11   1205679 8       swap      +7.6           0.0         +4.1          0        0                       not counted   59.9%
 R11   1205679 8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
 ===== ======= ======= ========= ============== =========== ============= ======== ======================= ============= ============
@@ -95,6 +96,11 @@ R11   1205679 8       sign-off  +7.6           0.0         +4.1          0      
   and the head mask slew of pipes 0 and 3 met. Setup missed on four of S3's
   pipe 2 head registers and slew on pipe 1's mask bits, and hold is S3's
   own.
+- M3: ``m3_metal.rst``. The metal-only revision on S4's final database,
+  with the flow's own extraction (no sign-off run): pipe 1's mask bits
+  buffered and the binding fixed, so data slew and the slot-order paths
+  meet. Setup missed by 3.4 ps at one pipe 2 head register and FF hold by
+  3.2 ps at one mask flop's scan input.
 - R11: ``r11_base.rst``. The base rebuilt with the flow of release 1.1 at
   eight threads, beside S2: every committed stage report of R9 repeated
   byte for byte. The first row is the flow's own after the swap; the

@@ -59,10 +59,16 @@ in func and shift at SS, TT and FF, with the locked outline goal met
   patched RTL. Routed on S2 (run M1, `runs/m1_metal.rst`) it passed the
   frozen check (no cell added, moved or resized; base layers and clock tree
   kept), equivalence, LVS and routing, and missed setup by 44.5 ps at SS.
-  A second form of the change, routed on S3 (run M2, `runs/m2_metal.rst`,
-  flow figures only, no sign-off run), met the slot-order paths (+14.0 ps)
-  and missed setup by 5.5 ps on four pipe 2 head registers and data slew on
-  pipe 1's mask bits.
+  A second form of the change, routed on S3 (run M2, `runs/m2_metal.rst`),
+  met the slot-order paths (+14.0 ps) and missed setup by 5.5 ps on four
+  pipe 2 head registers and data slew on pipe 1's mask bits. The third
+  attempt, routed on S4 (run M3, `runs/m3_metal.rst`), meets data slew at
+  every corner and the slot-order paths (+17.8 ps), and misses setup at SS
+  by 3.4 ps (`head_data[255]`, through the busy[3] net that a spare free
+  gate loads) and hold at FF by 3.2 ps (a mask flop's scan input shifted
+  across a relayed leaf). M2 and M3 are the flow's figures on its own
+  extraction; neither has had a sign-off run. After these three attempts the
+  metal-only revision stays in `signoff/pending` with M3 as its best figure.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%

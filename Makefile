@@ -238,7 +238,6 @@ $(BUILD)/5_5_close.odb: $(STAMPS)/5_5_close.sha
 
 # A last pass routes and extracts its clock edits and far-load splits before
 # the data repair, which then sees them on their wires.
-FINAL_START = $(BUILD)/5_6_trim.odb
 TRIM_VARS   = $(CLOSE_VARS) TRIM_PORT_LATE_PS TRIM_RELAY_LEVELS SPLIT_SLEW_LIMIT_PS SPLIT_SLEW_PCT
 export TRIM_PORT_LATE_PS TRIM_RELAY_LEVELS SPLIT_SLEW_LIMIT_PS SPLIT_SLEW_PCT
 
@@ -247,6 +246,18 @@ $(STAMPS)/5_6_trim.sha: $(BUILD)/5_5_close.odb FORCE
 
 $(BUILD)/5_6_trim.odb: $(STAMPS)/5_6_trim.sha
 	$(PYTHON) flow/close_trim.py --input $(BUILD)/5_5_close.odb --output $@
+
+# A tuning pass gives the late port registers' leaf buffers and relays the
+# fast flavour in place and moves relays' first buffers off the clock root.
+FINAL_START = $(BUILD)/5_7_tune.odb
+TUNE_VARS   = $(CLOSE_VARS) TUNE_PORT_LATE_PS TUNE_ROOT_CLEAR_UM TUNE_ROOT_AWAY_UM
+export TUNE_PORT_LATE_PS TUNE_ROOT_CLEAR_UM TUNE_ROOT_AWAY_UM
+
+$(STAMPS)/5_7_tune.sha: $(BUILD)/5_6_trim.odb FORCE
+	@$(call stamp,$@,$< flow/close_tune.py flow/close_tune.tcl flow/close_rounds.py flow/close_clock.tcl flow/repair_rounds.py flow/extract.tcl flow/route_repair.tcl flow/route_call.tcl $(SETUP_INPUTS),$(TUNE_VARS))
+
+$(BUILD)/5_7_tune.odb: $(STAMPS)/5_7_tune.sha
+	$(PYTHON) flow/close_tune.py --input $(BUILD)/5_6_trim.odb --output $@
 else
 FINAL_START = $(BUILD)/5_4_vt_swap.odb
 endif

@@ -51,3 +51,16 @@ SPLIT_SLEW_PCT      = 80
 # The spare base runs beside the base at a count of its own.
 SPARE_BUILD ?= build/spare
 SPARE_THREADS = 7
+
+# A tuning pass (flow/close_tune.py, flow/close_tune.tcl) on the last pass's
+# routed result. Run S4's sign-off missed port register skew at SS by 3.3 ps
+# (pipe2_flit_data[51] 53.3 ps after the mean) and the static drop on VSS by
+# 0.08 % (at delaybuf_10_clk, with five relays' first buffers within 7 um).
+# On S4's extraction at SS, the SLVT flavour for the leaf buffers and relays
+# of the registers later than 42 ps (49 buffers) brought the latest to
+# 45.3 ps; a threshold of 38 ps (92 buffers) gave 45.5 ps, as the upper
+# levels then dominate. With the five first buffers 16 um from the delay
+# buffers, sign-off's drop analysis on S4's layout and power gave 2.96 %.
+TUNE_PORT_LATE_PS  = 42
+TUNE_ROOT_CLEAR_UM = 8
+TUNE_ROOT_AWAY_UM  = 16

@@ -247,14 +247,15 @@ $(STAMPS)/5_6_trim.sha: $(BUILD)/5_5_close.odb FORCE
 $(BUILD)/5_6_trim.odb: $(STAMPS)/5_6_trim.sha
 	$(PYTHON) flow/close_trim.py --input $(BUILD)/5_5_close.odb --output $@
 
-# A tuning pass gives the late port registers' leaf buffers and relays the
-# fast flavour in place and moves relays' first buffers off the clock root.
+# A tuning pass gives the late port registers' leaf buffers and relays, and
+# the base cells on the metal-only revision's worst path, the fast flavour in
+# place, and moves relays' first buffers off the clock root.
 FINAL_START = $(BUILD)/5_7_tune.odb
-TUNE_VARS   = $(CLOSE_VARS) TUNE_PORT_LATE_PS TUNE_ROOT_CLEAR_UM TUNE_ROOT_AWAY_UM
-export TUNE_PORT_LATE_PS TUNE_ROOT_CLEAR_UM TUNE_ROOT_AWAY_UM
+TUNE_VARS   = $(CLOSE_VARS) TUNE_PORT_LATE_PS TUNE_ROOT_CLEAR_UM TUNE_ROOT_AWAY_UM TUNE_PATH_SWAPS
+export TUNE_PORT_LATE_PS TUNE_ROOT_CLEAR_UM TUNE_ROOT_AWAY_UM TUNE_PATH_SWAPS
 
 $(STAMPS)/5_7_tune.sha: $(BUILD)/5_6_trim.odb FORCE
-	@$(call stamp,$@,$< flow/close_tune.py flow/close_tune.tcl flow/close_rounds.py flow/close_clock.tcl flow/repair_rounds.py flow/extract.tcl flow/route_repair.tcl flow/route_call.tcl $(SETUP_INPUTS),$(TUNE_VARS))
+	@$(call stamp,$@,$< flow/close_tune.py flow/close_tune.tcl $(TUNE_PATH_SWAPS) flow/close_rounds.py flow/close_clock.tcl flow/repair_rounds.py flow/extract.tcl flow/route_repair.tcl flow/route_call.tcl $(SETUP_INPUTS),$(TUNE_VARS))
 
 $(BUILD)/5_7_tune.odb: $(STAMPS)/5_7_tune.sha
 	$(PYTHON) flow/close_tune.py --input $(BUILD)/5_6_trim.odb --output $@

@@ -14,7 +14,8 @@ read_constraints
 #   root buffers (relays fed from the nets of the tree's second level).
 # This session, on the routed database and its extraction, moves those first
 # buffers away from the root's delay buffers and gives the late registers'
-# leaf buffers and relays the fast flavour in place. Flavours share the
+# leaf buffers and relays the fast flavour in place, as it does the base
+# cells that the metal-only revision's last run found on its worst path. Flavours share the
 # footprint and pins, so the swap leaves placement and wires as they are; the
 # moved buffers' nets lose their wires and are routed again next.
 set block [ord::get_db_block]
@@ -42,6 +43,38 @@ proc centre_of {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# CELLS OF THE METAL-ONLY REVISION'S PATHS
+# The base cells that TUNE_PATH_SWAPS lists (instance, old cell, new cell)
+# take the new cell's flavour at their present size, with its outline, so no
+# wire moves: the metal-only revision's run M3 named them on its worst path.
+set db [ord::get_db]
+set handle [open $::env(TUNE_PATH_SWAPS)]
+set path_swaps 0
+while {[gets $handle line] >= 0} {
+  set line [string trim [lindex [split $line "#"] 0]]
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name old_master new_master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name in the database"
+  }
+  regexp {_ASAP7_75t_(L|R|SL)$} $new_master -> flavour
+  set master [$inst getMaster]
+  set target [$db findMaster [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] "_ASAP7_75t_$flavour"]]
+  if {$target eq "NULL" || [$target getWidth] != [$master getWidth]} {
+    error "no $flavour flavour of [$master getName] with its outline for $name"
+  }
+  if {$target ne $master} {
+    $inst swapMaster $target
+    puts "path cell $name: [$master getName] to [$target getName]"
+    incr path_swaps
+  }
+}
+close $handle
+puts "path cells given another flavour: $path_swaps"
 
 # FAST FLAVOUR FOR LATE PORT REGISTERS
 # The registers at a port that the tree clocks later than the mean register

@@ -388,10 +388,36 @@ def main():
             raise SystemExit(f"metal: mask flop {name} must be a spare {MASK_FLOP_MASTER}")
     controller_flops = [cell for cell in design.cells.values()
                         if cell.name.startswith(prefix) and library.is_flop(cell.master) and "CLK" in cell.pins]
+    # A leaf behind a relay of the spare base's closing stage serves port
+    # registers at the die's edge, and its clock arrives tens of picoseconds
+    # off the controller's other leaves: in run M3 a mask flop on such a leaf
+    # launched into the next one's scan input 70 ps ahead of its clock and
+    # missed hold at FF. The mask flops join leaves of the tree's own.
+    def relayed(cell):
+        net = cell.pins["CLK"]
+        for _ in range(2):
+            driver = design.driver.get(net)
+            if not driver or not driver[0]:
+                return False
+            if "_relay_" in driver[0]:
+                return True
+            buffer = design.cells[driver[0]]
+            model = library.cell(buffer.master)
+            if model is None:
+                return False
+            inputs = [pin for pin in buffer.pins if pin in model.inputs]
+            if len(inputs) != 1:
+                return False
+            net = buffer.pins[inputs[0]]
+        return False
+
+    leaf_flops = [cell for cell in controller_flops if not relayed(cell)]
+    if not leaf_flops:
+        raise SystemExit("metal: every controller flop is behind a relay")
     leaves = {}
     for name in flops:
         spare = binding[name]
-        nearest = min(controller_flops, key=lambda cell: (manhattan((cell.x, cell.y), (spare.x, spare.y)), cell.name))
+        nearest = min(leaf_flops, key=lambda cell: (manhattan((cell.x, cell.y), (spare.x, spare.y)), cell.name))
         connect(spare.name, "CLK", nearest.pins["CLK"])
         leaves[name] = (nearest.pins["CLK"], nearest.name)
 

@@ -194,6 +194,7 @@ foreach inst [$block getInsts] {
 if {![llength $roots]} {
   error "no delay buffer of the clock root"
 }
+set um [expr {double([$block getDbUnitsPerMicron])}]
 set clear [to_dbu $::env(TUNE_ROOT_CLEAR_UM)]
 set away [to_dbu $::env(TUNE_ROOT_AWAY_UM)]
 set moved {}
@@ -228,10 +229,10 @@ foreach inst [$block getInsts] {
   set nx [expr {int($rx + $ux * $away) - ([$box xMax] - [$box xMin]) / 2}]
   set ny [expr {int($ry + $uy * $away) - ([$box yMax] - [$box yMin]) / 2}]
   puts [format "relay first buffer %s: %.1f um from %s, moved from (%.1f, %.1f) towards (%.1f, %.1f)" \
-    [$inst getName] [expr {$best / [$block getDbUnitsPerMicron].0}] [$nearest getName] \
-    [expr {$x / [$block getDbUnitsPerMicron].0}] [expr {$y / [$block getDbUnitsPerMicron].0}] \
-    [expr {($nx + ([$box xMax] - [$box xMin]) / 2) / [$block getDbUnitsPerMicron].0}] \
-    [expr {($ny + ([$box yMax] - [$box yMin]) / 2) / [$block getDbUnitsPerMicron].0}]]
+    [$inst getName] [expr {$best / $um}] [$nearest getName] \
+    [expr {$x / $um}] [expr {$y / $um}] \
+    [expr {($nx + ([$box xMax] - [$box xMin]) / 2) / $um}] \
+    [expr {($ny + ([$box yMax] - [$box yMin]) / 2) / $um}]]
   $inst setLocation $nx $ny
   $inst setPlacementStatus PLACED
   lappend moved $inst
@@ -261,7 +262,7 @@ check_placement -verbose
 foreach inst $moved {
   lassign [centre_of $inst] x y
   puts [format "relay first buffer %s: legal at (%.1f, %.1f)" [$inst getName] \
-    [expr {$x / [$block getDbUnitsPerMicron].0}] [expr {$y / [$block getDbUnitsPerMicron].0}]]
+    [expr {$x / $um}] [expr {$y / $um}]]
 }
 
 # The moved buffers' nets lose their wires; the routing calls route them again.

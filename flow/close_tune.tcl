@@ -237,7 +237,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus PLACED
   lappend moved $inst
   foreach iterm [$inst getITerms] {
-    if {[$iterm isSignal] && [$iterm getNet] ne "NULL"} {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       dict set touched [[$iterm getNet] getName] 1
     }
   }

@@ -250,7 +250,6 @@ $(BUILD)/5_6_trim.odb: $(STAMPS)/5_6_trim.sha
 # A tuning pass gives the late port registers' leaf buffers and relays, and
 # the base cells on the metal-only revision's worst path, the fast flavour in
 # place, and moves relays' first buffers off the clock root.
-FINAL_START = $(BUILD)/5_7_tune.odb
 TUNE_VARS   = $(CLOSE_VARS) TUNE_PORT_LATE_PS TUNE_ROOT_CLEAR_UM TUNE_ROOT_AWAY_UM TUNE_PATH_SWAPS
 export TUNE_PORT_LATE_PS TUNE_ROOT_CLEAR_UM TUNE_ROOT_AWAY_UM TUNE_PATH_SWAPS
 
@@ -259,6 +258,20 @@ $(STAMPS)/5_7_tune.sha: $(BUILD)/5_6_trim.odb FORCE
 
 $(BUILD)/5_7_tune.odb: $(STAMPS)/5_7_tune.sha
 	$(PYTHON) flow/close_tune.py --input $(BUILD)/5_6_trim.odb --output $@
+
+# The last stage gives the clock cells that clock one interface's early port
+# registers alone a slower flavour in place (no wire moves), by the list in
+# BALANCE_SWAPS; its report goes to its own folder.
+FINAL_START   = $(BUILD)/5_8_balance.odb
+BALANCE_SWAPS = flow/port_balance_swaps.txt
+
+$(STAMPS)/5_8_balance.sha: $(BUILD)/5_7_tune.odb FORCE
+	@$(call stamp,$@,$< flow/trial_swaps.tcl $(BALANCE_SWAPS) $(SETUP_INPUTS))
+
+$(BUILD)/5_8_balance.odb: $(STAMPS)/5_8_balance.sha
+	@mkdir -p $(FLOW_REPORTS)/balance
+	INPUT=$(BUILD)/5_7_tune.odb TRIAL_SWAPS=$(BALANCE_SWAPS) OUTPUT=$@ FLOW_REPORTS=$(FLOW_REPORTS)/balance \
+	  $(OPENROAD) -log $(LOGS)/5_8_balance.log flow/trial_swaps.tcl
 else
 FINAL_START = $(BUILD)/5_4_vt_swap.odb
 endif

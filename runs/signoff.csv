@@ -43,16 +43,16 @@ cfgseq_metal,synth_cells,43752
 cfgseq_metal,timed_endpoints,64238
 cfgseq_metal,wire_length_um,420049
 cfgseq_spare,bench_flits_per_cycle,0.996109
-cfgseq_spare,cell_area_um2,9838.18
+cfgseq_spare,cell_area_um2,9838.39
 cfgseq_spare,core_area_um2,39363.7
 cfgseq_spare,die_area_um2,41200
 cfgseq_spare,excepted_endpoints,2342
 cfgseq_spare,exceptions,16
-cfgseq_spare,hold_slack_ns,0.00248
+cfgseq_spare,hold_slack_ns,0.002342
 cfgseq_spare,max_delays_ns,11
 cfgseq_spare,period_ns,1
-cfgseq_spare,power_mw,73.5484
+cfgseq_spare,power_mw,73.6317
 cfgseq_spare,setup_slack_ns,0.012757
 cfgseq_spare,synth_cells,43415
 cfgseq_spare,timed_endpoints,64174
-cfgseq_spare,wire_length_um,418539
+cfgseq_spare,wire_length_um,418573

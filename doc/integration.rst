@@ -375,9 +375,9 @@ LEF, Liberty and SDC files are committed under ``views/spare`` and
 - The spare base shares the base's netlist, floorplan, pin placement and
   supply grid, so both pairs have the same ports, pins, pin order, outline
   and supply straps. The committed LEF abstracts of the base and the spare
-  base (run S4, as S2's and S3's before it) are equal byte for byte. The
+  base (run S6, as S2's to S4's before it) are equal byte for byte. The
   Liberty abstracts differ in their timing. The committed views of the spare
-  base are S4's, while the metal-only revision's (``views/metal``) are run
+  base are S6's, while the metal-only revision's (``views/metal``) are run
   M1's, made on S2.
 - The metal-only revision keeps every cell of the spare base in its place,
   fill included, with the same master, and its stage stops if one moves or

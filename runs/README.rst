@@ -30,6 +30,8 @@ S1    1205679 7       tree      0.0            0.0         0.0           not run
 S2    975f8a5 7       sign-off  +14.1          0.0         +1.9          0        0                       56,471 placed 61.0%
 S3    ac37f60 7       sign-off  +15.2          0.0         -7.0          0        0                       56,910 placed 61.1%
 S4    f13a77c 7       sign-off  +12.8          0.0         +2.5          0        0                       57,380 placed 61.2%
+S5    a74fb1a 7       sign-off  +12.8          0.0         +2.3          0        0                       57,383 placed 61.2%
+S6    17b70d3 7       sign-off  +12.8          0.0         +2.4          0        0                       57,383 placed 61.2%
 M1    235c4f6 6       sign-off  -44.5          -81.1       -1.6          0        0 (router)              56,471 placed 61.0%
 M2    70fea2b 6       final     -5.5           -12.9       -7.0          0        0 (router)              56,910 placed 61.1%
 M3    ffbccd4 6       final     -3.4           -3.4        -3.2          0        0 (router)              57,380 placed 61.2%
@@ -87,6 +89,15 @@ R11   1205679 8       sign-off  +7.6           0.0         +4.1          0      
   setup, hold, data slew and clock slew met at every corner; port register
   skew missed at SS by 3.3 ps and static drop on VSS by 0.08 % (not signed
   off).
+- S5: ``s5_close.rst``. S4's folder with the tuning pass ``5_7_tune``
+  (flavour of the late port registers' clock buffers, relays' first buffers
+  moved off the clock root, six controller cells for the metal-only
+  revision) at seven threads. Sign-off's figures: SIGNOFF PASS (port skew
+  45.7 ps at SS, VSS drop 2.95 %); the own check of the m_axis port
+  register spread missed (72.7 ps at SS).
+- S6: ``s6_balance.rst``. S5's folder with the last stage ``5_8_balance``
+  (ten clock cells of the m_axis data registers to RVT in place). Sign-off's
+  figures: SIGNOFF PASS; every own check passes (m_axis spread 46.9 ps).
 - M1: ``m1_metal.rst``. The metal-only revision on S2's final database.
   Sign-off's figures: setup, hold, data slew, clock slew, port skew and
   static drop missed (not signed off); frozen, equivalence, LVS and routing

@@ -48,10 +48,10 @@ cfgseq_spare,core_area_um2,39363.7
 cfgseq_spare,die_area_um2,41200
 cfgseq_spare,excepted_endpoints,2342
 cfgseq_spare,exceptions,16
-cfgseq_spare,hold_slack_ns,0.002342
+cfgseq_spare,hold_slack_ns,0.002383
 cfgseq_spare,max_delays_ns,11
 cfgseq_spare,period_ns,1
-cfgseq_spare,power_mw,73.6317
+cfgseq_spare,power_mw,73.6315
 cfgseq_spare,setup_slack_ns,0.012757
 cfgseq_spare,synth_cells,43415
 cfgseq_spare,timed_endpoints,64174

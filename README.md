@@ -50,10 +50,14 @@ in func and shift at SS, TT and FF, with the locked outline goal met
   missed data slew, clock slew at TT, port register skew and static drop. A
   closing stage on S2's routed database mends these in passes of clock
   edits, data repair and routing, each on the extraction of the one before
-  (run S4, `runs/s4_close.rst`, flow of commit f13a77c). S4 meets setup,
-  hold, data slew and clock slew at every corner, and misses port register
-  skew at SS by 3.3 ps (53.3 ps, met at TT and FF) and static drop on VSS
-  by 0.08 % (3.08 %), both in `signoff/pending`. The earlier closing run S3
+  (run S4, `runs/s4_close.rst`); S4 missed port register skew at SS by
+  3.3 ps and static drop on VSS by 0.08 %. A tuning pass gives the late
+  port registers' leaf buffers and relays the fast flavour in place and
+  moves relays' first buffers off the clock root (run S5,
+  `runs/s5_close.rst`), and a last stage gives the m_axis data registers'
+  clock gate and buffers a slower one (run S6, `runs/s6_balance.rst`, flow
+  of commit 17b70d3). **S6 passes sign-off of `cfgseq_spare` (SIGNOFF PASS,
+  29 passed) and every own check.** The earlier closing run S3
   (`runs/s3_close.rst`) is kept as a record. The metal-only revision
   (`cfgseq_metal`) is derived by hand (`eco/metal`) and proved against the
   patched RTL. Routed on S2 (run M1, `runs/m1_metal.rst`) it passed the
@@ -124,26 +128,30 @@ R9f for the earlier runs):
 | DRC, LVS, IR | as the base | passed | R9g |
 | views | LEF, Liberty, SDC rebuilt equal | passed (`views/eco`) | R9g |
 
-Spare base, sign-off on run S4's layout (S2 and the closing stage in
-passes, flow at commit f13a77c, seven threads; `runs/s4_close.rst`). The
-picture is S4's routed GDS; the pool lies at the south end of the centre
-channel, among the controller's cells.
+Spare base, sign-off on run S6's layout (S2, the closing stage in passes,
+its tuning pass and a last flavour swap, flow at commit 17b70d3, seven
+threads; `runs/s5_close.rst`, `runs/s6_balance.rst`). The picture is S5's
+routed GDS, whose shapes S6 keeps (it changes the flavour of ten clock
+cells); the pool lies at the south end of the centre channel, among the
+controller's cells.
 
-<img src="runs/s4/6_final.png" width="600" alt="cfgseq_spare routed, run S4">
+<img src="runs/s5/6_final.png" width="600" alt="cfgseq_spare routed, run S5">
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup | as the base | +12.8 ps at SS; met in func and shift at SS, TT and FF | S4 |
-| hold | as the base | +2.5 ps at FF; met in both modes at every corner | S4 |
-| spares | under 2% of placed instances | 957 of 57,380 placed, 1.7% (pool 451 and 34 ties, floor 59 x 8) | S4 |
-| utilization | as the base | 61.2% | S4 |
-| data slew | Liberty limits | met at SS, TT and FF | S4 |
-| clock slew | 60 ps at TT | 39.3 ps | S4 |
-| port registers | within 50 ps of the mean latency | **53.3 ps at SS** (59 of 784 over); 38.9 ps at TT, 31.3 ps at FF | S4 |
-| static IR drop | at most 3% per rail | **3.08% on VSS** (21.5 mV at `delaybuf_10_clk`), 2.50% on VDD | S4 |
-| equivalence, LVS, DRC, routing, crossings, bench, gatesim, mutants | as the base | passed | S4 |
-| views | LEF, Liberty, SDC rebuilt equal | passed (`views/spare`) | S4 |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 passed; clocks open (port skew, in `signoff/pending`); ir failed (drop, now in `signoff/pending`); slack and electrical failed only on their pending rows from S3, which S4 meets, and the rows are removed | S4 |
+| setup | as the base | +12.8 ps at SS; met in func and shift at SS, TT and FF | S6 |
+| hold | as the base | +2.4 ps at FF; met in both modes at every corner | S6 |
+| spares | under 2% of placed instances | 957 of 57,383 placed, 1.7% (pool 451 and 34 ties, floor 59 x 8) | S6 |
+| utilization | as the base | 61.2% | S6 |
+| data slew | Liberty limits | 0.255 ns at SS; met at SS, TT and FF | S6 |
+| clock slew | 60 ps at TT | 39.3 ps | S6 |
+| port registers | within 50 ps of the mean latency | 45.5 ps at SS, 32.3 ps at TT, 25.8 ps at FF | S6 |
+| port register window and spread (own check) | 350 to 550 ps at SS, spread at most 60 ps | met; m_axis 46.9 ps at SS (S5: 72.7 ps) | S6 |
+| static IR drop | at most 3% per rail | 2.95% on VSS (20.6 mV at `clkbuf_leaf_21_clk`), 2.41% on VDD | S6 |
+| equivalence, LVS, DRC, routing, crossings, bench, gatesim, mutants | as the base | passed | S6 |
+| own checks | scan shift, four-state, SLVT share, port registers, link depth, outline | passed | S6 |
+| views | LEF, Liberty, SDC rebuilt equal | passed (`views/spare`) | S6 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | S6 |
 
 Metal-only revision, sign-off on run M1's layout (flow at commit 235c4f6,
 six threads; `runs/m1_metal.rst`):

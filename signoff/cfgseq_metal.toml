@@ -15,7 +15,9 @@ gds = "$flow/6_final.gds"
 # FROZEN LAYOUT
 # Everything below the first via layer stays: no cell is added, removed,
 # moved or resized, fill included. The exceptions are the spare scan flops
-# that become the slot mask registers and join the controller's clock leaves.
+# that become the slot mask registers and join the controller's clock leaves;
+# the list is written by scripts/frozen_except.py --metal from the binding of
+# run M5 (build/metal5_work/flop_names.txt).
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
@@ -25,33 +27,33 @@ except = [
   # holds u_inject_ctrl.mask[10], a new sink of the controller's clock leaf
   "spare_pool_19_1_SDFHx1",
   # holds u_inject_ctrl.mask[11], a new sink of the controller's clock leaf
-  "spare_pool_24_1_SDFHx1",
+  "spare_pool_0_2_SDFHx1",
   # holds u_inject_ctrl.mask[12], a new sink of the controller's clock leaf
-  "spare_pool_4_1_SDFHx1",
+  "spare_pool_24_2_SDFHx1",
   # holds u_inject_ctrl.mask[13], a new sink of the controller's clock leaf
-  "spare_pool_24_3_SDFHx1",
+  "spare_pool_0_3_SDFHx1",
   # holds u_inject_ctrl.mask[14], a new sink of the controller's clock leaf
-  "spare_pool_24_0_SDFHx1",
+  "spare_pool_24_3_SDFHx1",
   # holds u_inject_ctrl.mask[15], a new sink of the controller's clock leaf
-  "spare_pool_19_2_SDFHx1",
+  "spare_pool_24_1_SDFHx1",
   # holds u_inject_ctrl.mask[1], a new sink of the controller's clock leaf
   "spare_pool_14_2_SDFHx1",
   # holds u_inject_ctrl.mask[2], a new sink of the controller's clock leaf
-  "spare_pool_14_1_SDFHx1",
+  "spare_pool_14_3_SDFHx1",
   # holds u_inject_ctrl.mask[3], a new sink of the controller's clock leaf
   "spare_pool_4_2_SDFHx1",
   # holds u_inject_ctrl.mask[4], a new sink of the controller's clock leaf
-  "spare_pool_14_3_SDFHx1",
+  "spare_pool_4_3_SDFHx1",
   # holds u_inject_ctrl.mask[5], a new sink of the controller's clock leaf
-  "spare_pool_14_0_SDFHx1",
+  "spare_pool_14_1_SDFHx1",
   # holds u_inject_ctrl.mask[6], a new sink of the controller's clock leaf
-  "spare_pool_9_1_SDFHx1",
+  "spare_pool_14_0_SDFHx1",
   # holds u_inject_ctrl.mask[7], a new sink of the controller's clock leaf
-  "spare_pool_9_2_SDFHx1",
+  "spare_pool_9_1_SDFHx1",
   # holds u_inject_ctrl.mask[8], a new sink of the controller's clock leaf
-  "spare_pool_19_0_SDFHx1",
+  "spare_pool_4_1_SDFHx1",
   # holds u_inject_ctrl.mask[9], a new sink of the controller's clock leaf
-  "spare_pool_24_2_SDFHx1",
+  "spare_pool_19_0_SDFHx1",
 ]
 reason = "the metal-only change joins the sixteen spare scan flops that hold the slot masks to the controller's clock leaf nets"
 

@@ -29,19 +29,19 @@ cfgseq_eco,synth_cells,43752
 cfgseq_eco,timed_endpoints,64238
 cfgseq_eco,wire_length_um,415767
 cfgseq_metal,bench_flits_per_cycle,0.996109
-cfgseq_metal,cell_area_um2,9761.28
+cfgseq_metal,cell_area_um2,9838.39
 cfgseq_metal,core_area_um2,39363.7
 cfgseq_metal,die_area_um2,41200
 cfgseq_metal,excepted_endpoints,2374
 cfgseq_metal,exceptions,16
-cfgseq_metal,hold_slack_ns,-0.001626
+cfgseq_metal,hold_slack_ns,0.002596
 cfgseq_metal,max_delays_ns,11
 cfgseq_metal,period_ns,1
-cfgseq_metal,power_mw,72.9025
-cfgseq_metal,setup_slack_ns,-0.044464
+cfgseq_metal,power_mw,73.6607
+cfgseq_metal,setup_slack_ns,0.011333
 cfgseq_metal,synth_cells,43752
 cfgseq_metal,timed_endpoints,64238
-cfgseq_metal,wire_length_um,420049
+cfgseq_metal,wire_length_um,423780
 cfgseq_spare,bench_flits_per_cycle,0.996109
 cfgseq_spare,cell_area_um2,9838.39
 cfgseq_spare,core_area_um2,39363.7

@@ -287,7 +287,9 @@ Review of the spare-cell plan
 The plan for release 1.1, a base with spare cells and the barrier rule on it
 as a metal-only revision, had the same review before work on it began. It
 found five faults (rows SR-1 to SR-5). Runs S1 and S2 and trials T1 to T3 are
-in ``runs/s2_spare.rst``, and the metal-only run M1 in ``runs/m1_metal.rst``.
+in ``runs/s2_spare.rst``, the metal-only run M1 in ``runs/m1_metal.rst`` and
+the signed-off pair S6 and M5 in ``runs/s6_balance.rst`` and
+``runs/m5_metal.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +314,11 @@ in ``runs/s2_spare.rst``, and the metal-only run M1 in ``runs/m1_metal.rst``.
        its last swap (``flow/metal_trial_swaps.txt``).
      - Trials T1 to T3: -381.6 ps (first form, pool spread), -119.3 ps (first
        form, compact pool), -56.3 ps before and -1.1 ps after 17 swaps (second
-       form, S2). Sign-off of the metal-only revision on S2: run M1 (``runs/m1_metal.rst``).
+       form, S2). Sign-off of the metal-only revision on S2: run M1 (``runs/m1_metal.rst``),
+       -44.5 ps. Run M3 named six more base cells on its worst path, which the
+       spare base's tuning pass sets (``flow/metal_tune_swaps.txt``, run S5);
+       sign-off of run M5 on S6: setup +11.3 ps at SS, SIGNOFF PASS
+       (``runs/m5_metal.rst``).
    * - SR-2
      - The pool covered the pass rule, done bits and token choice only, while
        the mask load and the acknowledge test add 80 to 100 gates, and the mask
@@ -323,7 +329,9 @@ in ``runs/s2_spare.rst``, and the metal-only run M1 in ``runs/m1_metal.rst``.
        (*cfgseq block specification*, Spare cells).
      - ``make metal-change-check`` holds the change to two thirds of each type
        of the pool and proves it; the stage's spare count is in
-       ``runs/m1/metal_cells.txt``; electrical check of M1 in ``runs/m1_metal.rst``.
+       ``runs/m1/metal_cells.txt`` and ``runs/m5/metal_cells.txt``; electrical
+       check of M1 in ``runs/m1_metal.rst`` and of M5 (data slew 0.319 ns at SS,
+       met) in ``runs/m5_metal.rst``.
    * - SR-3
      - Routing only the changed nets stopped the router on pin access in the
        controller's corner of the centre channel.
@@ -332,7 +340,9 @@ in ``runs/s2_spare.rst``, and the metal-only run M1 in ``runs/m1_metal.rst``.
        ``flow/route_call.tcl``, which also releases the data nets around a
        remaining marker or a pin that stopped the router.
      - M1's routing calls, with their markers and nets, in
-       ``runs/m1_metal.rst``; M1 routed in one call with no violation; routing and DRC of its sign-off in ``runs/m1_metal.rst``.
+       ``runs/m1_metal.rst``; M1 and M5 routed in one call with no violation;
+       routing and DRC of their sign-off runs in ``runs/m1_metal.rst`` and
+       ``runs/m5_metal.rst``.
    * - SR-4
      - Spares in the base flow would change every layout from global placement
        on, so the 1.0 pair would no longer rebuild and its fallback would fail
@@ -352,7 +362,7 @@ in ``runs/s2_spare.rst``, and the metal-only run M1 in ``runs/m1_metal.rst``.
        gates get their inputs tied and outputs left open, and
        ``signoff/cfgseq_metal.toml`` keeps the clock tree with the 16 mask
        flops excepted as new sinks.
-     - ``make metal-change-check``; the stage's own DB-level proof (controller proved equal, no register of the block differs in simulation), and the frozen and equivalence checks of M1 in ``runs/m1_metal.rst``.
+     - ``make metal-change-check``; the stage's own DB-level proof (controller proved equal, no register of the block differs in simulation), and the frozen and equivalence checks of M1 in ``runs/m1_metal.rst`` and of M5 (0 changes beyond the 16 mask flops) in ``runs/m5_metal.rst``.
 
 Later changes to the architecture get the same review before design work on
 them starts.

@@ -377,19 +377,20 @@ LEF, Liberty and SDC files are committed under ``views/spare`` and
   and supply straps. The committed LEF abstracts of the base and the spare
   base (run S6, as S2's to S4's before it) are equal byte for byte. The
   Liberty abstracts differ in their timing. The committed views of the spare
-  base are S6's, while the metal-only revision's (``views/metal``) are run
-  M1's, made on S2.
+  base are S6's, and the metal-only revision's (``views/metal``) are run
+  M5's, made on S6.
 - The metal-only revision keeps every cell of the spare base in its place,
   fill included, with the same master, and its stage stops if one moves or
   changes. It routes signals on M2 to M7 only (the flow's routing layers), so
   it changes those layers and the vias V1 to V6. The two GDS files have not
   yet been compared layer by layer; sign-off's frozen check with
   ``base_layers`` is the check of record.
-- The 1.0 pair is for tapeout. The spare pair would take its place once
-  both of its layouts pass sign-off, because its base masks can then be made
-  before the pipe owners confirm the barrier rule, and the rule needs only
-  new metal and via masks. Neither layout of the spare pair is signed off
-  yet (README, Status).
+- The 1.0 pair is for tapeout until release 1.1 is named. Both layouts of
+  the spare pair now pass sign-off (runs S6 and M5), and the spare pair
+  takes the 1.0 pair's place once its release runs and a whole build from a
+  clean checkout pass, because its base masks can then be made before the
+  pipe owners confirm the barrier rule, and the rule needs only new metal
+  and via masks (README, Status).
 
 Open items
 ----------

@@ -35,6 +35,7 @@ S6    17b70d3 7       sign-off  +12.8          0.0         +2.4          0      
 M1    235c4f6 6       sign-off  -44.5          -81.1       -1.6          0        0 (router)              56,471 placed 61.0%
 M2    70fea2b 6       final     -5.5           -12.9       -7.0          0        0 (router)              56,910 placed 61.1%
 M3    ffbccd4 6       final     -3.4           -3.4        -3.2          0        0 (router)              57,380 placed 61.2%
+M5    5090e95 6       sign-off  +11.3          0.0         +2.6          0        0 (router)              57,383 placed 61.2%
 R11   1205679 8       swap      +7.6           0.0         +4.1          0        0                       not counted   59.9%
 R11   1205679 8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
 ===== ======= ======= ========= ============== =========== ============= ======== ======================= ============= ============
@@ -112,6 +113,11 @@ R11   1205679 8       sign-off  +7.6           0.0         +4.1          0      
   buffered and the binding fixed, so data slew and the slot-order paths
   meet. Setup missed by 3.4 ps at one pipe 2 head register and FF hold by
   3.2 ps at one mask flop's scan input.
+- M5: ``m5_metal.rst``. M3's change on S6's final database, with the
+  binding keeping the mask flops off relayed leaves and S6 carrying SLVT
+  cells on M3's worst path. Sign-off's figures: SIGNOFF PASS, frozen with no
+  cell added, moved or resized. A run M4, the same on S5, was stopped in its
+  before-and-after timing and is not in the table.
 - R11: ``r11_base.rst``. The base rebuilt with the flow of release 1.1 at
   eight threads, beside S2: every committed stage report of R9 repeated
   byte for byte. The first row is the flow's own after the swap; the

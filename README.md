@@ -42,8 +42,8 @@ in func and shift at SS, TT and FF, with the locked outline goal met
   ECO runs missed setup by 133.8 ps (R9e, `runs/r9_eco.rst`) and 46.2 ps
   (R9f, `runs/r9f_eco.rst`).
 - **Release 1.0** is named below: both revisions pass their release runs.
-  It stays the release: release 1.1 is not signed off.
-- **Release 1.1, the spare pair, is in progress and not signed off.** The
+  It stays the release: release 1.1 has not had its release runs.
+- **Release 1.1, the spare pair, is signed off layout by layout and not yet released.** The
   spare base (`cfgseq_spare`) holds 957 spares: a pool of 451 cells beside
   the controller and 59 floor clusters (*cfgseq block specification*, Spare
   cells). Its first layout, S2 (`runs/s2_spare.rst`), met setup and hold and
@@ -70,9 +70,15 @@ in func and shift at SS, TT and FF, with the locked outline goal met
   every corner and the slot-order paths (+17.8 ps), and misses setup at SS
   by 3.4 ps (`head_data[255]`, through the busy[3] net that a spare free
   gate loads) and hold at FF by 3.2 ps (a mask flop's scan input shifted
-  across a relayed leaf). M2 and M3 are the flow's figures on its own
-  extraction; neither has had a sign-off run. After these three attempts the
-  metal-only revision stays in `signoff/pending` with M3 as its best figure.
+  across a relayed leaf), both by the flow's own extraction. The fourth
+  attempt, routed on S6 (run M5, `runs/m5_metal.rst`), carries M3's change:
+  S5's tuning pass gives the six base cells of M3's worst path the SLVT
+  flavour, and the binding keeps the mask flops off relayed clock leaves.
+  **M5 passes sign-off of `cfgseq_metal` (SIGNOFF PASS, 30 passed: frozen
+  with no cell added, moved or resized, setup +11.3 ps at SS, hold +2.6 ps at
+  FF) and every own check.** Not yet done for the release: the release runs
+  of all four configurations at one commit and a whole `make signoff` from a
+  clean checkout (H2), so release 1.0 stays the release.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%
@@ -153,19 +159,21 @@ controller's cells.
 | views | LEF, Liberty, SDC rebuilt equal | passed (`views/spare`) | S6 |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed | S6 |
 
-Metal-only revision, sign-off on run M1's layout (flow at commit 235c4f6,
-six threads; `runs/m1_metal.rst`):
+Metal-only revision, sign-off on run M5's layout (M3's change on S6, flow at
+commit 5090e95 with S6's base, six threads; `runs/m5_metal.rst`). Its first
+sign-off run, M1 on S2, missed setup by 44.5 ps (`runs/m1_metal.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| metal only | no cell added, moved or resized; base layers and clock tree kept but the 16 mask flops | passed (frozen; the three metal-only goals in a run of their own) | M1 |
-| equivalence | against the patched RTL | passed | M1 |
-| setup | as the base | **-44.5 ps at SS** (2 endpoints, `oldest[0]`) | M1 |
-| hold | as the base | **-1.6 ps at FF** (64 SRAM inputs of `u_staging1`) | M1 |
-| data slew | Liberty limits | **0.504 ns on 76 pins at SS** | M1 |
-| clock slew, port skew, IR | as the base | **missed, as on S2** | M1 |
-| routing, LVS | as the base | passed; routed in one call with no violation | M1 |
-| sign-off | SIGNOFF PASS | **not signed off** | M1 |
+| metal only | no cell added, moved or resized; base layers and clock tree kept but the 16 mask flops | passed: 0 changes; cells added, moved, resized 0 | M5 |
+| equivalence | against the patched RTL | passed | M5 |
+| setup | as the base | +11.3 ps at SS (S6 +12.8 ps) | M5 |
+| hold | as the base | +2.6 ps at FF | M5 |
+| data slew | Liberty limits | 0.319 ns at SS (limit 0.32 ns) | M5 |
+| clock slew, port skew, IR | as the base | 39.3 ps at TT; 45.4 ps at SS; VSS 2.95% | M5 |
+| routing, LVS, DRC | as the base | passed; routed in one call with no violation, 538 nets rerouted | M5 |
+| own checks | as the base | passed (scan shift through 16 chains, chain 7 965 flops) | M5 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed | M5 |
 
 Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 

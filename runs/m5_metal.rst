@@ -123,6 +123,10 @@ mask flops, 4,555 bits compared), the four-state simulation, the SLVT
 share, the port registers (m_axis spread 46.9 ps at SS), the link depths and
 the outline.
 
+Its release run, ``signoff run signoff/cfgseq_metal.toml -D
+base=build/spare_s6 -D flow=build/metal5 --release -j 6`` at commit 2dacd2b
+(``m5/release.txt``, 35 minutes), gave SIGNOFF PASS, 31 passed.
+
 What stays weak
 ---------------
 

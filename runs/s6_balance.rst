@@ -71,6 +71,10 @@ through all 16 chains, the four-state simulation, the SLVT share (1,512 of
 57,383, 2.6 %), the port registers (m_axis 405.9 to 452.8 ps at SS, spread
 46.9 ps; 28.5 ps at FF), the pipe link depths and the outline.
 
+Its release run, ``signoff run signoff/cfgseq_spare.toml -D
+flow=build/spare_s6 --release -j 6`` at commit 2dacd2b (``s6/release.txt``,
+34 minutes), gave SIGNOFF PASS, 30 passed.
+
 S6 is the spare base of release 1.1. The picture in ``s5/6_final.png`` is
 S5's routed GDS; S6 changes no shape of it, only the cell of ten clock
 instances.

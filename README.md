@@ -76,9 +76,12 @@ in func and shift at SS, TT and FF, with the locked outline goal met
   flavour, and the binding keeps the mask flops off relayed clock leaves.
   **M5 passes sign-off of `cfgseq_metal` (SIGNOFF PASS, 30 passed: frozen
   with no cell added, moved or resized, setup +11.3 ps at SS, hold +2.6 ps at
-  FF) and every own check.** Not yet done for the release: the release runs
-  of all four configurations at one commit and a whole `make signoff` from a
-  clean checkout (H2), so release 1.0 stays the release.
+  FF) and every own check.** Both pass their release runs too
+  (`signoff run --release` at commit 2dacd2b: `runs/s6/release.txt`,
+  SIGNOFF PASS, 30 passed; `runs/m5/release.txt`, SIGNOFF PASS, 31
+  passed). Not yet done for the release: the release runs of the 1.0 pair
+  at the same commit and a whole `make signoff` from a clean checkout, so
+  release 1.0 stays the release.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%

@@ -330,10 +330,14 @@ ci: check-cases test check-floorplan early
 	$(MAKE) --no-print-directory metal-change-check
 
 # SIGN-OFF
-# The four layouts, the base and the spare base built side by side, each at
-# its own thread count; then for each revision its hand-off views, the whole
-# run of the sign-off command and the project's own checks. Each runs even
-# when an earlier one fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The four layouts in two chains side by side: the base, its hand-off views
+# and sign-off run, then the ECO revision on it; beside it the spare base,
+# then the metal-only revision on it; each chain ends with the own checks of
+# its two layouts. Each chain runs at its own thread counts (the base at 8 and
+# the spare base at 7 while both build) and its sign-off runs take as many
+# cores. The shared floorplan and the patched RTL's netlist, which both chains
+# read, are made first. In a chain every step runs even when an earlier one
+# fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/cfgseq
 ECO_SIGNOFF_OUT ?= build/signoff/cfgseq_eco
 SPARE_SIGNOFF ?= signoff/cfgseq_spare.toml
@@ -341,29 +345,54 @@ SPARE_SIGNOFF_OUT ?= build/signoff/cfgseq_spare
 METAL_SIGNOFF ?= signoff/cfgseq_metal.toml
 METAL_SIGNOFF_OUT ?= build/signoff/cfgseq_metal
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS_BASE ?= $(THREADS)
+SIGNOFF_JOBS_SPARE ?= $(SPARE_THREADS)
+chain_mark = echo "$(1): $(2) $$(date -u '+%Y-%m-%d %H:%M:%S')"
 
-.PHONY: layouts spare-final
+.PHONY: layouts spare-final signoff-base signoff-spare
 spare-final:
 	$(MAKE) --no-print-directory SPARES=1 BUILD=$(SPARE_BUILD) THREADS=$(SPARE_THREADS) $(SPARE_BUILD)/1_synth.v final
 
 layouts: $(BUILD)/6_final.odb spare-final
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory floorplan && $(MAKE) --no-print-directory -j2 layouts || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	signoff run $(SIGNOFF) -D flow=$(BUILD) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory eco && $(MAKE) --no-print-directory views REV=eco || status=1; \
-	signoff run $(ECO_SIGNOFF) -D base=$(BUILD) -D flow=$(ECO) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory views REV=spare || status=1; \
-	signoff run $(SPARE_SIGNOFF) -D flow=$(SPARE_BUILD) $(SIGNOFF_FLAGS) --out $(SPARE_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory metal && $(MAKE) --no-print-directory views REV=metal || status=1; \
-	signoff run $(METAL_SIGNOFF) -D base=$(SPARE_BUILD) -D flow=$(METAL) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory checks BUILD=$(ECO) CHECKS_DIR=build/checks/eco || status=1; \
-	$(MAKE) --no-print-directory checks BUILD=$(SPARE_BUILD) CHECKS_DIR=build/checks/spare || status=1; \
-	$(MAKE) --no-print-directory checks BUILD=$(METAL) CHECKS_DIR=build/checks/metal || status=1; \
+	@$(call chain_mark,signoff,start)
+	@$(MAKE) --no-print-directory -j1 floorplan eco-synth || exit 1; \
+	status=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-spare || status=1; \
+	$(call chain_mark,signoff,end); \
 	exit $$status
+
+signoff-base:
+	@$(call chain_mark,$@,start); status=0; \
+	$(MAKE) --no-print-directory -j1 $(BUILD)/6_final.odb || status=1; \
+	$(call chain_mark,$@,base layout); \
+	$(MAKE) --no-print-directory -j1 views || status=1; \
+	signoff run $(SIGNOFF) -D flow=$(BUILD) -j $(SIGNOFF_JOBS_BASE) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(call chain_mark,$@,base signed); \
+	$(MAKE) --no-print-directory -j1 eco && $(MAKE) --no-print-directory -j1 views REV=eco || status=1; \
+	$(call chain_mark,$@,eco layout); \
+	signoff run $(ECO_SIGNOFF) -D base=$(BUILD) -D flow=$(ECO) -j $(SIGNOFF_JOBS_BASE) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -j1 checks || status=1; \
+	$(MAKE) --no-print-directory -j1 checks BUILD=$(ECO) CHECKS_DIR=build/checks/eco || status=1; \
+	$(call chain_mark,$@,end); \
+	exit $$status
+
+signoff-spare:
+	@$(call chain_mark,$@,start); status=0; \
+	$(MAKE) --no-print-directory -j1 spare-final || status=1; \
+	$(call chain_mark,$@,spare layout); \
+	$(MAKE) --no-print-directory -j1 views REV=spare || status=1; \
+	signoff run $(SPARE_SIGNOFF) -D flow=$(SPARE_BUILD) -j $(SIGNOFF_JOBS_SPARE) $(SIGNOFF_FLAGS) --out $(SPARE_SIGNOFF_OUT) || status=1; \
+	$(call chain_mark,$@,spare signed); \
+	$(MAKE) --no-print-directory -j1 metal && $(MAKE) --no-print-directory -j1 views REV=metal || status=1; \
+	$(call chain_mark,$@,metal layout); \
+	signoff run $(METAL_SIGNOFF) -D base=$(SPARE_BUILD) -D flow=$(METAL) -j $(SIGNOFF_JOBS_SPARE) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -j1 checks BUILD=$(SPARE_BUILD) CHECKS_DIR=build/checks/spare || status=1; \
+	$(MAKE) --no-print-directory -j1 checks BUILD=$(METAL) CHECKS_DIR=build/checks/metal || status=1; \
+	$(call chain_mark,$@,end); \
+	exit $$status
+
 cases:
 	$(PYTHON) model/gen_cases.py
 

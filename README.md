@@ -219,7 +219,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow, one database per stage under `build/flow/`, each stage rebuilt when its inputs' content changes |
-| `make signoff` | the base and the spare base side by side, the ECO and the metal-only revision on them, the hand-off views, the whole `signoff run` of all four revisions and the project's own checks on each |
+| `make signoff` | two chains side by side, each at its own thread counts: the base, then the ECO revision on it; the spare base, then the metal-only revision on it; for each layout the hand-off views, the whole `signoff run` of its configuration and the project's own checks (`make signoff-base` or `make signoff-spare` runs one chain) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | checks the Murphi models of the barrier protocol (outside CI) |
 | `make image` | the picture of the routed GDS (`make image-place` for the placed database) |

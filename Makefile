@@ -332,8 +332,8 @@ ci: check-cases test check-floorplan early
 # SIGN-OFF
 # The four layouts in two chains side by side: the base, its hand-off views
 # and sign-off run, then the ECO revision on it; beside it the spare base,
-# then the metal-only revision on it; each chain ends with the own checks of
-# its two layouts. Each chain runs at its own thread counts (the base at 8 and
+# then the metal-only revision on it. Each layout's own checks follow its
+# sign-off run. Each chain runs at its own thread counts (the base at 8 and
 # the spare base at 7 while both build) and its sign-off runs take as many
 # cores. The shared floorplan and the patched RTL's netlist, which both chains
 # read, are made first. In a chain every step runs even when an earlier one
@@ -382,16 +382,28 @@ signoff-spare:
 	@$(call chain_mark,$@,start); status=0; \
 	$(MAKE) --no-print-directory -j1 spare-final || status=1; \
 	$(call chain_mark,$@,spare layout); \
-	$(MAKE) --no-print-directory -j1 views REV=spare || status=1; \
-	signoff run $(SPARE_SIGNOFF) -D flow=$(SPARE_BUILD) -j $(SIGNOFF_JOBS_SPARE) $(SIGNOFF_FLAGS) --out $(SPARE_SIGNOFF_OUT) || status=1; \
-	$(call chain_mark,$@,spare signed); \
-	$(MAKE) --no-print-directory -j1 metal && $(MAKE) --no-print-directory -j1 views REV=metal || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-spare-base signoff-metal-layout || status=1; \
 	$(call chain_mark,$@,metal layout); \
 	signoff run $(METAL_SIGNOFF) -D base=$(SPARE_BUILD) -D flow=$(METAL) -j $(SIGNOFF_JOBS_SPARE) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -j1 checks BUILD=$(SPARE_BUILD) CHECKS_DIR=build/checks/spare || status=1; \
 	$(MAKE) --no-print-directory -j1 checks BUILD=$(METAL) CHECKS_DIR=build/checks/metal || status=1; \
 	$(call chain_mark,$@,end); \
 	exit $$status
+
+# Once the spare base is built, its views, sign-off run and own checks run
+# beside the metal-only revision's stage, which reads the spare base's final
+# database and never writes it.
+.PHONY: signoff-spare-base signoff-metal-layout
+signoff-spare-base:
+	@status=0; \
+	$(MAKE) --no-print-directory -j1 views REV=spare || status=1; \
+	signoff run $(SPARE_SIGNOFF) -D flow=$(SPARE_BUILD) -j $(SIGNOFF_JOBS_SPARE) $(SIGNOFF_FLAGS) --out $(SPARE_SIGNOFF_OUT) || status=1; \
+	$(call chain_mark,signoff-spare,spare signed); \
+	$(MAKE) --no-print-directory -j1 checks BUILD=$(SPARE_BUILD) CHECKS_DIR=build/checks/spare || status=1; \
+	exit $$status
+
+signoff-metal-layout:
+	$(MAKE) --no-print-directory -j1 metal
+	$(MAKE) --no-print-directory -j1 views REV=metal
 
 cases:
 	$(PYTHON) model/gen_cases.py

@@ -122,3 +122,7 @@ R11   1205679 8       sign-off  +7.6           0.0         +4.1          0      
   eight threads, beside S2: every committed stage report of R9 repeated
   byte for byte. The first row is the flow's own after the swap; the
   second is sign-off's (SIGNOFF PASS), run later on the same folder.
+- C1: ``c1_clean_signoff.rst``. ``make signoff`` from a clean checkout of
+  b4d89df, both chains side by side; stopped after 5 h 30 min with the base
+  layout and the spare base to ``5_6_trim`` built, every stage report equal
+  to R11's and S6's. Not in the table: no sign-off run finished.

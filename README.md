@@ -81,7 +81,11 @@ in func and shift at SS, TT and FF, with the locked outline goal met
   SIGNOFF PASS, 30 passed; `runs/m5/release.txt`, SIGNOFF PASS, 31
   passed). Not yet done for the release: the release runs of the 1.0 pair
   at the same commit and a whole `make signoff` from a clean checkout, so
-  release 1.0 stays the release.
+  release 1.0 stays the release. That whole run, C1
+  (`runs/c1_clean_signoff.rst`), takes about ten hours and runs in two
+  parts: its first part built the base layout (final DEF and netlist equal
+  to R11's) and the spare base to its trimming stage (every stage report
+  equal to S6's), and no sign-off run of it has finished.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%

@@ -381,10 +381,15 @@ LEF, Liberty and SDC files are committed under ``views/spare`` and
   M5's, made on S6.
 - The metal-only revision keeps every cell of the spare base in its place,
   fill included, with the same master, and its stage stops if one moves or
-  changes. It routes signals on M2 to M7 only (the flow's routing layers), so
-  it changes those layers and the vias V1 to V6. The two GDS files have not
-  yet been compared layer by layer; sign-off's frozen check with
-  ``base_layers`` is the check of record.
+  changes. It routes signals on M2 to M7 (the flow's routing layers), with
+  the via stacks down to the cells' M1 pins. KLayout's XOR of the two GDS
+  files (S6 against M5, ``runs/m5/gds_xor.txt``) finds differences on M1 to
+  M7 and V1 to V6 only. On M1 they are the top cell's own wiring, where via
+  stacks land on the cells' pins (the final DEF's M1 wire segments go from
+  152,036 to 152,254); the cells' layouts are unchanged. No layer below M1
+  (V0, LISD, LIG, gate, fin, active, wells) and no layer above M7 differs,
+  so the revision needs new masks for M1 to M7 and V1 to V6. Sign-off's
+  frozen check with ``base_layers`` is the check of record.
 - The 1.0 pair is for tapeout until release 1.1 is named. Both layouts of
   the spare pair now pass sign-off (runs S6 and M5), and the spare pair
   takes the 1.0 pair's place once its release runs and a whole build from a

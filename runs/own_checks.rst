@@ -232,11 +232,20 @@ Good input ``6_final.odb``: die 284.688 x 144.720 um, core 280.368 x
 140.400 um with a 2.16 um inset on every side, and 275.200 um needed for the
 SRAM row, pass.
 
+On the spare base
+~~~~~~~~~~~~~~~~~
+
+``make own-check-faults BUILD=build/spare`` on run S6's build (the spare
+base's synthesis netlist, placement, final netlist, final database and chain
+report) caught all eight faults in 2 min 56 s (``s6/own_check_faults.txt``).
+It was not run on the metal-only revision's build, which has no placement
+database of its own.
+
 Not covered
 -----------
 
 - The ``check-floorplan`` target itself was not run through make, as its
   prerequisite rechecks the flow's stage stamps and could rebuild placement.
 - Extraction uses the platform's one rule set for both corners.
-- The tree database and the final views come from one flow build; no other
-  build was checked.
+- The fault runs used the base revision's tree database and final
+  views, and the spare base's final views; no other build was checked.

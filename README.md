@@ -79,13 +79,16 @@ in func and shift at SS, TT and FF, with the locked outline goal met
   FF) and every own check.** Both pass their release runs too
   (`signoff run --release` at commit 2dacd2b: `runs/s6/release.txt`,
   SIGNOFF PASS, 30 passed; `runs/m5/release.txt`, SIGNOFF PASS, 31
-  passed). Not yet done for the release: the release runs of the 1.0 pair
-  at the same commit and a whole `make signoff` from a clean checkout, so
-  release 1.0 stays the release. That whole run, C1
-  (`runs/c1_clean_signoff.rst`), takes about ten hours and runs in two
-  parts: its first part built the base layout (final DEF and netlist equal
-  to R11's) and the spare base to its trimming stage (every stage report
-  equal to S6's), and no sign-off run of it has finished.
+  passed), and again with the design and flow files of commit 31b42ca
+  (`runs/s6/release2.txt`, `runs/m5/release2.txt`), as do the 1.0 pair's
+  layouts (`runs/r11/release.txt`,
+  SIGNOFF PASS, 30 passed; `runs/c1/release_eco.txt`, SIGNOFF PASS, 31
+  passed). The whole `make signoff` from a clean checkout, run C1
+  (`runs/c1_clean_signoff.rst`), runs in two parts and has given SIGNOFF PASS
+  of `cfgseq`, `cfgseq_spare` and `cfgseq_metal`, with the layouts equal to
+  R11's, S6's and M5's; its ECO layout is built (views equal
+  to the committed `views/eco`) and its own sign-off run had not reported
+  when this was written, so release 1.0 stays the release.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%

@@ -18,14 +18,14 @@ R3    c93ece2 ?       global    0.0            0.0         0.0           0      
 R3    c93ece2 ?       detailed  not timed      not timed   not timed     0        0 (router)              lost at fill  lost at fill
 R4    01b2a89 8       sign-off  -14.0          -28.3       -3.9          0        0                       49,635 placed 59.5%
 R5    bf08ed8 8, 12   sign-off  +5.1           0.0         -4.3          0        0                       50,292 placed 59.7%
-R6    9033e63   8       tree      -160.6         -5,124.1    0.0           not run  not run                 57,462        59.8%
-R7    9033e63   8       detailed  -1.5 (tree)    -1.5 (tree) 0.0 (tree)    0        2,200 (router, stopped) 57,115 (tree) 59.7% (tree)
-R8    9033e63   8       round 1   -11.9 (routed) -41.9       -8.7          0        4 (router, stopped)     57,369        59.8%
-R9    387dae8   8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
-R9e   31b188b   6       sign-off  -133.8         -276.4      +4.1          0        0                       51,404 placed 59.9%
+R6    9033e63 8       tree      -160.6         -5,124.1    0.0           not run  not run                 57,462        59.8%
+R7    9033e63 8       detailed  -1.5 (tree)    -1.5 (tree) 0.0 (tree)    0        2,200 (router, stopped) 57,115 (tree) 59.7% (tree)
+R8    9033e63 8       round 1   -11.9 (routed) -41.9       -8.7          0        4 (router, stopped)     57,369        59.8%
+R9    387dae8 8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
+R9e   31b188b 6       sign-off  -133.8         -276.4      +4.1          0        0                       51,404 placed 59.9%
 R9f   2d35a65 6       sign-off  -46.2          -76.5       +4.1          0        0                       not counted   59.9%
 R9g   51e8a6b 6       sign-off  +5.9           0.0         +4.1          0        0                       not counted   59.9%
-R10   a924ff9   8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
+R10   a924ff9 8       sign-off  +7.6           0.0         +4.1          0        0                       51,202 placed 59.9%
 S1    1205679 7       tree      0.0            0.0         0.0           not run  not run                 61,053        60.6%
 S2    975f8a5 7       sign-off  +14.1          0.0         +1.9          0        0                       56,471 placed 61.0%
 S3    ac37f60 7       sign-off  +15.2          0.0         -7.0          0        0                       56,910 placed 61.1%
@@ -123,6 +123,7 @@ R11   1205679 8       sign-off  +7.6           0.0         +4.1          0      
   byte for byte. The first row is the flow's own after the swap; the
   second is sign-off's (SIGNOFF PASS), run later on the same folder.
 - C1: ``c1_clean_signoff.rst``. ``make signoff`` from a clean checkout of
-  b4d89df, both chains side by side; stopped after 5 h 30 min with the base
-  layout and the spare base to ``5_6_trim`` built, every stage report equal
-  to R11's and S6's. Not in the table: no sign-off run finished.
+  b4d89df (second part at 31b42ca), both chains side by side, in two parts:
+  SIGNOFF PASS of ``cfgseq``, ``cfgseq_spare`` and ``cfgseq_metal`` with
+  layouts equal to R11's, S6's and M5's, so their rows are those runs'; the
+  ECO revision's sign-off run in C1 had not reported when this was written.

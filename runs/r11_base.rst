@@ -11,16 +11,16 @@ Every stage before the spare base's own is shared, and the base rules and
 scripts give the base the same commands. The reports that R9 committed were
 compared byte for byte with R11's:
 
-======================================== ==========================
-report (``build/flow/reports``)          against R9 (``runs/r9``)
-======================================== ==========================
-``5_3_round0.figures.txt``               equal
-``5_3_round1.figures.txt``               equal
-``5_3_round2.figures.txt``               equal
-``5_3_round0`` to ``2.sram_clock.txt``   equal
-``5_3_rounds.txt``                       equal
-``5_4_vt_swaps.txt``, ``5_4_vt_swap.txt`` equal (11 cells, setup +7.6 ps)
-======================================== ==========================
+========================================== ==========================
+report (``build/flow/reports``)            against R9 (``runs/r9``)
+========================================== ==========================
+``5_3_round0.figures.txt``                 equal
+``5_3_round1.figures.txt``                 equal
+``5_3_round2.figures.txt``                 equal
+``5_3_round0`` to ``2.sram_clock.txt``     equal
+``5_3_rounds.txt``                         equal
+``5_4_vt_swaps.txt``, ``5_4_vt_swap.txt``  equal (11 cells, setup +7.6 ps)
+========================================== ==========================
 
 The flow's own figures repeat R9's at every stage that R9's record gives
 (round 0 at -11.9 ps, round 1 at -83.5 ps, +7.6 ps after the swap). The

@@ -25,13 +25,13 @@ to S1's tree database (``make metal-trial``, flow/metal_trial.tcl, four
 threads) and timed it at SS on placement estimates (``s1/trial.txt``,
 ``s1/trial_worst_path.txt``):
 
-================================================ ==================
-T1, worst setup slack at SS                      ps
-================================================ ==================
-spare base without the change                    +0.3
-with the change                                  -381.6
-after 86 flavour swaps of base cells on its paths -301.0
-================================================ ==================
+================================================== ==================
+T1, worst setup slack at SS                        ps
+================================================== ==================
+spare base without the change                      +0.3
+with the change                                    -381.6
+after 86 flavour swaps of base cells on its paths  -301.0
+================================================== ==================
 
 The worst path ran from ``busy[1]`` through the base choice to the
 ``token_set`` net ``_1373_`` (eight loads, 157 ps) and then through eleven
@@ -50,13 +50,13 @@ passes the floorplan check.
 Trial T2 applied the same first form of the change to S2's tree database
 (``s2/trial_attempt1.txt``):
 
-================================================ ==================
-T2, worst setup slack at SS                      ps
-================================================ ==================
-spare base without the change                    +1.6
-with the change                                  -119.3
-after 50 flavour swaps of base cells on its paths -39.7
-================================================ ==================
+================================================== ==================
+T2, worst setup slack at SS                        ps
+================================================== ==================
+spare base without the change                      +1.6
+with the change                                    -119.3
+after 50 flavour swaps of base cells on its paths  -39.7
+================================================== ==================
 
 The compact pool gained 262 ps before any swap. What is left runs to the slot
 order (``ahead[7]`` and ``oldest[0]``), where the first form lets the pass

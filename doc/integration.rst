@@ -390,12 +390,13 @@ LEF, Liberty and SDC files are committed under ``views/spare`` and
   (V0, LISD, LIG, gate, fin, active, wells) and no layer above M7 differs,
   so the revision needs new masks for M1 to M7 and V1 to V6. Sign-off's
   frozen check with ``base_layers`` is the check of record.
-- The 1.0 pair is for tapeout until release 1.1 is named. Both layouts of
-  the spare pair now pass sign-off (runs S6 and M5), and the spare pair
-  takes the 1.0 pair's place once its release runs and a whole build from a
-  clean checkout pass, because its base masks can then be made before the
-  pipe owners confirm the barrier rule, and the rule needs only new metal
-  and via masks (README, Status).
+- Release 1.1 names the spare pair for tapeout (README, Release): both of
+  its layouts pass sign-off and their release runs (runs S6 and M5), and
+  ``make signoff`` from a clean checkout rebuilt them exactly (run C1). Its
+  base masks can be made before the pipe owners confirm the barrier rule,
+  and the rule then needs only new masks for M1 to M7 and V1 to V6. The
+  1.0 pair stays signed off as the fallback: the all-layer ECO revision
+  needs every mask again.
 
 Open items
 ----------

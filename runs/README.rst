@@ -123,7 +123,7 @@ R11   1205679 8       sign-off  +7.6           0.0         +4.1          0      
   byte for byte. The first row is the flow's own after the swap; the
   second is sign-off's (SIGNOFF PASS), run later on the same folder.
 - C1: ``c1_clean_signoff.rst``. ``make signoff`` from a clean checkout of
-  b4d89df (second part at 31b42ca), both chains side by side, in two parts:
-  SIGNOFF PASS of ``cfgseq``, ``cfgseq_spare`` and ``cfgseq_metal`` with
-  layouts equal to R11's, S6's and M5's, so their rows are those runs'; the
-  ECO revision's sign-off run in C1 had not reported when this was written.
+  b4d89df (second part at 31b42ca), both chains side by side, in two parts
+  of 11 h 51 min together: SIGNOFF PASS of all four configurations and every
+  own check, with layouts equal to R11's, S6's and M5's and the ECO
+  revision's figures equal to R9g's, so its rows are those runs'.

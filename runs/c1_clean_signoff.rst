@@ -13,13 +13,13 @@ stopped by hand at a stage boundary of the spare chain: ``5_6_trim`` had
 written its database 25 s before, and ``5_7_tune`` was in its first
 extraction; the base chain was in the sign-off run of ``cfgseq``, which had
 not reported. The second part is ``git pull`` to commit 31b42ca in the same
-checkout and ``make signoff`` again, from 11:35; it was still running when
-this record was written. Between the two commits only the order of the spare
-chain's last steps in the ``signoff`` target (the spare base's views, sign-
-off run and own checks beside the metal-only stage) and run records changed;
-no stage reads the Makefile's recipes into its stamp, and the second part
-rebuilt no stage that the first had finished: it started the spare chain at
-``5_7_tune`` and the base chain at its sign-off run.
+checkout and ``make signoff`` again, from 11:35 to 17:56:56. Between the two
+commits only the order of the spare chain's last steps in the ``signoff``
+target (the spare base's views, sign-off run and own checks beside the
+metal-only stage) and run records changed; no stage reads the Makefile's
+recipes into its stamp, and the second part rebuilt no stage that the first
+had finished: it started the spare chain at ``5_7_tune`` and the base chain
+at its sign-off run.
 
 Verdicts
 --------
@@ -33,8 +33,8 @@ Sign-off's output without notes is in ``c1/signoff_*.txt``.
 ============== ======================== ========== ========= ===============
 configuration  verdict                  setup, SS  hold, FF  own checks
 ============== ======================== ========== ========= ===============
-cfgseq         SIGNOFF PASS, 29 passed  +7.6 ps    +4.1 ps   not run yet
-cfgseq_eco     not reported yet
+cfgseq         SIGNOFF PASS, 29 passed  +7.6 ps    +4.1 ps   33 of 33 passed
+cfgseq_eco     SIGNOFF PASS, 30 passed  +5.9 ps    +4.1 ps   33 of 33 passed
 cfgseq_spare   SIGNOFF PASS, 29 passed  +12.8 ps   +2.4 ps   33 of 33 passed
 cfgseq_metal   SIGNOFF PASS, 30 passed  +11.3 ps   +2.6 ps   33 of 33 passed
 ============== ======================== ========== ========= ===============
@@ -70,6 +70,11 @@ ECO views, made in the project's folder     equal to the committed
 from C1's ECO layout                        ``views/eco`` (R9g's)
 sign-off figures of ``cfgseq``,             equal to R10's and R11's, S6's
 ``cfgseq_spare`` and ``cfgseq_metal``       and M5's (the ``figures`` lines)
+sign-off figures of ``cfgseq_eco``          equal to R9g's
+ECO report ``eco.txt``                      holds every one of the 178 lines
+                                            of R9g's excerpt
+                                            (``r9g_eco/eco_excerpt.txt``)
+own checks of the base                      the 33 check lines equal R10's
 own checks of the spare base and of the     the 33 check lines equal S6's and
 metal-only revision                         M5's (M5's names its own folder)
 =========================================== ====================================
@@ -99,10 +104,10 @@ first part                          05:23:14 to 10:52:57      5 h 30 min
   shared floorplan, patched RTL     05:23:14 to 05:26:26      3 min
   base, synthesis to final and GDS  05:26:26 to 10:32:30      5 h 06 min
   spare base, to ``5_6_trim``       05:26:26 to 10:52:32      5 h 26 min
-second part                         11:35:23 to (running)
+second part                         11:35:23 to 17:56:56      6 h 22 min
   base sign-off run                 11:35:36 to 12:08:20      33 min
-  ``make eco``                      12:08:20 to (running)
-  ECO views, sign-off, own checks   not started
+  ``make eco`` and its views        12:08:20 to 17:23:27      5 h 15 min
+  ECO sign-off, both own checks     17:23:27 to 17:56:56      34 min
   spare base, ``5_7_tune`` to GDS   11:35:26 to 12:59:11      1 h 24 min
   spare views and sign-off run      12:59:11 to 13:37:33      38 min
   metal-only stage and views        12:59:11 to 14:25:33      1 h 26 min
@@ -115,5 +120,27 @@ seven jobs. In the second part the release runs of the base, the spare base
 and the metal-only revision (README, Release) ran beside C1 from 11:38 to
 13:38 at four jobs, and the ECO revision's from 16:22 to 16:43 at eight, so
 the machine held up to about 24 busy threads on 15 cores for part of that
-time; thread counts fix each stage's result, not its wall time. The whole
-target's wall time is given here once the second part ends.
+time; thread counts fix each stage's result, not its wall time. The two
+parts took 11 h 51 min together. Of the first part, the 20 minutes of the
+base sign-off run that the stop cut short were spent again; ``make signoff``
+in one go would take about that much less. ``make eco`` alone took 5 h 15
+min, most of it in its four routed passes (60, 45, 39 and 42 minutes) and
+its twelve timing sessions of the changed paths before and after (about five
+minutes each, one after another, from 16:09 to about 17:11).
+
+What is open
+------------
+
+- ``make signoff`` does not fit one working session of eight hours. The
+  base chain sets its length: the base layout (5 h 06 min beside the spare
+  chain), its sign-off run (33 min), ``make eco`` (5 h 15 min) and the ECO
+  revision's sign-off run and both own checks (34 min), about 11 h 30 min;
+  the spare chain ends hours before it. Not tried: running the ECO's twelve
+  timing sessions side by side, which are independent of each other and
+  took about an hour one after another, and starting ``make eco`` beside the
+  base's sign-off run rather than after it. The ECO's routed passes run at
+  its pinned six threads and were not changed, since their results depend on
+  the count.
+- The spare chain's second part and the release runs shared the machine
+  with the base chain; the wall times above are this machine's under that
+  load, not a measure of either chain alone.

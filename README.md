@@ -41,9 +41,11 @@ in func and shift at SS, TT and FF, with the locked outline goal met
   cells of the ECO budget used. Its views are in `views/eco`. The earlier
   ECO runs missed setup by 133.8 ps (R9e, `runs/r9_eco.rst`) and 46.2 ps
   (R9f, `runs/r9f_eco.rst`).
-- **Release 1.0** is named below: both revisions pass their release runs.
-  It stays the release: release 1.1 has not had its release runs.
-- **Release 1.1, the spare pair, is signed off layout by layout and not yet released.** The
+- **Release 1.1** is named below and is the release for tapeout: the spare
+  pair, with the 1.0 pair kept as the fallback. All four layouts pass their
+  release runs, and `make signoff` from a clean checkout (run C1) built all
+  four and signed each off. Release 1.0 stays named below.
+- **Release 1.1, the spare pair.** The
   spare base (`cfgseq_spare`) holds 957 spares: a pool of 451 cells beside
   the controller and 59 floor clusters (*cfgseq block specification*, Spare
   cells). Its first layout, S2 (`runs/s2_spare.rst`), met setup and hold and
@@ -76,19 +78,16 @@ in func and shift at SS, TT and FF, with the locked outline goal met
   flavour, and the binding keeps the mask flops off relayed clock leaves.
   **M5 passes sign-off of `cfgseq_metal` (SIGNOFF PASS, 30 passed: frozen
   with no cell added, moved or resized, setup +11.3 ps at SS, hold +2.6 ps at
-  FF) and every own check.** Both pass their release runs too
-  (`signoff run --release` at commit 2dacd2b: `runs/s6/release.txt`,
-  SIGNOFF PASS, 30 passed; `runs/m5/release.txt`, SIGNOFF PASS, 31
-  passed), and again with the design and flow files of commit 31b42ca
-  (`runs/s6/release2.txt`, `runs/m5/release2.txt`), as do the 1.0 pair's
-  layouts (`runs/r11/release.txt`,
-  SIGNOFF PASS, 30 passed; `runs/c1/release_eco.txt`, SIGNOFF PASS, 31
-  passed). The whole `make signoff` from a clean checkout, run C1
-  (`runs/c1_clean_signoff.rst`), runs in two parts and has given SIGNOFF PASS
-  of `cfgseq`, `cfgseq_spare` and `cfgseq_metal`, with the layouts equal to
-  R11's, S6's and M5's; its ECO layout is built (views equal
-  to the committed `views/eco`) and its own sign-off run had not reported
-  when this was written, so release 1.0 stays the release.
+  FF) and every own check.** Both passed their release runs at commit
+  2dacd2b (`runs/s6/release.txt`, `runs/m5/release.txt`) and again with the
+  design and flow files of commit 31b42ca (`runs/s6/release2.txt`, SIGNOFF
+  PASS, 30 passed; `runs/m5/release2.txt`, SIGNOFF PASS, 31 passed). Run C1
+  (`runs/c1_clean_signoff.rst`), the whole `make signoff` from a clean
+  checkout, built all four layouts in two parts (11 h 51 min of wall time
+  in all, more than one working session) and gave SIGNOFF PASS of
+  `cfgseq`, `cfgseq_eco`, `cfgseq_spare` and `cfgseq_metal`, with the own checks passing on every layout. Its base,
+  spare base and metal-only layouts equal R11's, S6's and M5's (final DEF
+  and netlist), and its sign-off figures equal R10's, R9g's, S6's and M5's.
 
 **RTL freeze.** The RTL is frozen at commit c93ece2: the full-size runs R3 to
 R5 and the sign-off checks called for no RTL change. The outline that 56%
@@ -189,7 +188,44 @@ Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 
 ## Release
 
-**Release 1.0** is the commit that adds this section (tag `v1.0`); its
+**Release 1.1** is the commit that adds this paragraph (tag `v1.1`); its
+design, flow, sign-off and view files are those of commit 31b42ca (RTL
+frozen at c93ece2, the barrier-rule patch in `eco/`). It hands over four
+layouts signed off, in two pairs:
+
+- for tapeout, the spare base `cfgseq_spare` (run S6) and the barrier rule
+  on it as the metal-only revision `cfgseq_metal` (run M5), which changes
+  M1 to M7 and V1 to V6 only (`doc/integration.rst`), so that the base
+  masks can be made before the pipe owners confirm the rule;
+- as the fallback, the 1.0 pair: the base `cfgseq` (R9, rebuilt exactly by
+  R10, R11 and C1) and the all-layer ECO revision `cfgseq_eco` (R9g,
+  rebuilt by C1).
+
+Their release runs, `signoff run --release` from the project's folder, on
+R11's layout (`-D flow=build/flow`), C1's ECO layout on C1's base, S6's and
+M5's, four sign-off jobs each and eight for the ECO revision:
+
+    SIGNOFF PASS cfgseq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS cfgseq_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS cfgseq_spare: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS cfgseq_metal: 31 passed; not applicable: antenna, levels, faults
+
+The records are `runs/r11/release.txt` and `runs/s6/release2.txt` (at
+commit 31b42ca), `runs/m5/release2.txt` (at de37645) and
+`runs/c1/release_eco.txt` (at e97add3); the commits between 31b42ca and
+these change only run records and documents. `make signoff` from a clean
+checkout (run C1, `runs/c1_clean_signoff.rst`) built all four layouts and
+gave SIGNOFF PASS of all four configurations with every own check passing;
+the base, spare base and metal-only layouts equal R11's, S6's and M5's
+(final DEF and netlist), and the ECO revision's sign-off figures equal
+R9g's. That whole run took 11 h 51 min in two parts, more than one working
+session: the base chain, with `make eco` after the base, sets its length
+(`runs/c1_clean_signoff.rst`, What is open). Nothing is pending in the
+sign-off configurations. What stays weak is listed in the run records:
+static drop on VSS keeps 0.4 mV of margin and hold at FF 2.4 ps on the
+spare base, data slew at SS 1 ps on the metal-only revision.
+
+**Release 1.0** (tag `v1.0`) is the commit that added this section; its
 design, flow, sign-off and view files are those of commit 94b8ed7. Both
 revisions are handed over signed off. Their release runs,
 `signoff run --release`, were made from the project's folder at that commit

@@ -263,7 +263,9 @@ two flops that clear on the pin and two plain flops behind them. Counted in
 edges of the destination clock, the synchronized reset rises on the second
 edge after the pin falls and falls on the fourth edge after it rises. A pulse
 of any width gives at least two cycles of reset. With ``scan_mode`` high the
-pins act directly.
+pins act directly. Both clocks must run at their rated periods whenever
+``rst_n`` or ``presetn`` is low and for four cycles of each clock after it
+rises, also when APB is unused.
 
 The two resets are independent, and either may be asserted alone (the
 *cfgseq block specification*, section Reset of one domain alone). The
@@ -283,12 +285,15 @@ A core reset (``rst_n``) asks the following of the neighbours:
   acknowledge is dropped as stray. Each pipe must bring every acknowledge of
   a token received before the reset to its pins within that time, and it then
   receives an abort token in its first gap.
-- The host sends again every batch whose completion it has not received.
+- The host keeps each batch until it receives the completion of a batch, this
+  one or a later one, that ends in a barrier of mask 1111 (in the base
+  revision, any barrier). After a core reset it sends again, in order and
+  whole, every batch after the last such completion.
 
 An APB reset (``presetn``) clears the APB registers and the crossing FIFO, and
-the APB master abandons a transfer in progress, which gets no response. The
-core keeps running. The cycle-by-cycle rules are in the *cfgseq interface*
-notes, sections Resets and Integration requirements.
+the APB master abandons a transfer in progress. The core keeps running. The
+cycle-by-cycle rules are in the *cfgseq interface* notes, sections Resets and
+Integration requirements.
 
 Supply and routing blockage
 ---------------------------

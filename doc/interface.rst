@@ -249,8 +249,9 @@ filled in cycle t+3, with ``pipeN_flit_valid`` high and the item on
 ``pipeN_flit_data``, or left empty with ``pipeN_flit_valid`` low. The latency is
 exactly three cycles, where the pipe link allows at most four.
 ``pipeN_flit_valid`` is never high in a cycle t+3 unless a gap was announced in
-cycle t. ``pipeN_flit_data`` keeps its last value while valid is low. A pipe may
-announce a gap in every cycle.
+cycle t. ``pipeN_flit_data`` keeps its last value while valid is low, except
+in cycles f+2 and f+3 of a core reset (section Core reset), where it is free.
+A pipe may announce a gap in every cycle.
 
 Each gap gets exactly one of these, in this order of priority:
 
@@ -384,8 +385,9 @@ address   name     access  content
 0x008     DATA2    RW      flit bits [95:64], reset 0
 0x00C     DATA3    RW      flit bits [127:96], reset 0
 0x010     SUBMIT   W       any write queues {DATA3, DATA2, DATA1, DATA0}, reads 0
-0x014     STATUS   R       bit 0 FIFO full, bit 1 core in reset, [4:2] FIFO level,
-                           [31:5] 0, writes ignored without an error
+0x014     STATUS   R       bit 0 FIFO full (a level of 4 or more), bit 1 core in
+                           reset, [4:2] FIFO level, [31:5] 0, writes ignored
+                           without an error
 other                      reads 0 with ``apb_pslverr``, writes are ignored with
                            ``apb_pslverr``
 ========= ======== ======= =======================================================
@@ -403,7 +405,8 @@ like a DMA flit, with a completion of source 1. A SUBMIT answers
 ``apb_pslverr`` and queues nothing when the FIFO is full or the core is in
 reset, both judged in cycle j+1. STATUS bit 1 is ``rst_n`` as synchronized into
 ``pclk``. The FIFO level counts entries until their removal has crossed into
-``pclk``, so it can read high for a few cycles but never low.
+``pclk``, so it can read high for a few cycles but never low. While bit 1 is
+set the level is free.
 
 Requests that meet
 ------------------
@@ -461,12 +464,17 @@ the fourth edge after the pin rises. A pulse of any width, even one that covers
 no edge, gives at least two cycles of reset. In shift mode (``scan_mode`` high)
 the reset pins act directly.
 
+Both clocks must run at their rated periods whenever ``rst_n`` or ``presetn``
+is low and for four cycles of each clock after it rises, also when APB is
+unused.
+
 Core reset
 ~~~~~~~~~~
 
 ``rst_n`` clears the whole core domain, the batch queue, the stagings, the
 prefetch buffers, the barrier table, the completion queue and both sides of the
-APB crossing FIFO. Every batch without a completion so far is lost. The APB
+APB crossing FIFO. A core reset discards every write that no commit has
+reached in a pipe, also in batches whose completion has been returned. The APB
 registers keep their values. The pipes are not reset with the block.
 
 Let f be the ``clk`` cycle in which ``rst_n`` falls and c the cycle that ends
@@ -523,7 +531,9 @@ edge after it rises.
 
 - ``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata`` is 0 from the
   third ``pclk`` cycle after ``presetn`` falls until the first access after the
-  reset is answered. A transfer in progress gets no response.
+  reset is answered. A transfer in progress may still be answered in the
+  first two ``pclk`` cycles after ``presetn`` falls, and a SUBMIT answered then
+  may be lost or merged.
 - An access phase that starts in a+1 or later is answered normally, two wait
   states later. DATA0 to DATA3 read 0.
 - The merge ignores the FIFO in ``clk`` cycles c'+1 to c'+64. The write side
@@ -555,11 +565,14 @@ The host side must meet these rules:
 - The completion sink accepts that a core reset withdraws ``m_axis_tvalid``
   without a transfer, which AXI4-Stream otherwise does not allow.
 - The APB master holds each access phase until ``apb_pready`` and abandons a
-  transfer in progress when ``presetn`` is asserted, because that transfer gets
-  no response.
-- A core reset between the first and last commit of a barrier leaves that
-  barrier committed in some pipes and discarded in others. The host sends again
-  every batch whose completion it has not received. Such a batch may already
-  be committed in every pipe, so its writes are sent again whole.
+  transfer in progress when ``presetn`` is asserted, because that transfer may
+  get no response.
+- The host keeps each batch until it receives the completion of a batch, this
+  one or a later one, that ends in a barrier of mask 1111 (in the base
+  revision, any barrier). After a core reset it sends again, in order and
+  whole, every batch after the last such completion. A core reset between the
+  first and last commit of a barrier leaves that barrier committed in some
+  pipes and discarded in others, so a batch sent again may already be
+  committed in some pipes or in all.
 
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional operation.

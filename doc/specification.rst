@@ -86,6 +86,9 @@ Reset of one domain alone
   keep their values.
 - ``presetn`` alone clears the APB registers and both sides of the APB crossing
   FIFO. Flits already in the batch queue stay, and the core keeps running.
+- Both clocks must run at their rated periods whenever ``rst_n`` or ``presetn``
+  is low and for four cycles of each clock after it rises, also when APB is
+  unused.
 - After either reset ends, the merge ignores the APB FIFO for
   ``APB_IGNORE_CYCLES`` (64) ``clk`` cycles, counted from the last cycle in
   which ``core_rst`` or ``apb_rst_c`` was high. The write side of the FIFO
@@ -342,8 +345,10 @@ Injector (``cfgseq_injector``)
 A gap at the pins in cycle t is in ``gap_q`` in t+1, where the choice is made,
 in ``sel_q`` in t+2 and at the flit pins in t+3. ``tok_q`` and ``head_q`` load
 in every cycle and have no reset, and ``flit_data`` holds its value while
-``flit_valid`` is low. Cleared by ``core_rst``: ``gap_q``, ``ack_valid_q``,
-``ack_slot_q``, ``sel_q``, ``flit_valid``.
+``flit_valid`` is low, except in cycles f+2 and f+3 of a core reset, with f the
+``clk`` cycle in which ``rst_n`` falls, where it is free. Cleared by
+``core_rst``: ``gap_q``, ``ack_valid_q``, ``ack_slot_q``, ``sel_q``,
+``flit_valid``.
 
 Injection controller (``cfgseq_inject_ctrl``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,9 +514,9 @@ edge. A SUBMIT with ``core_rst_p`` high or the FIFO full answers
 ``penable_q``, ``busy``, ``pready``, ``pslverr``, ``prdata``, DATA0 to DATA3.
 
 STATUS is formed in ``pclk``. The level is the write pointer minus the read
-pointer as synchronized into ``pclk``, full is a level of 4, and bit 1 is
-``core_rst_p``. The read pointer arrives late, so the level can read high but
-never low.
+pointer as synchronized into ``pclk``, full is a level of 4 or more, and bit 1
+is ``core_rst_p``. The read pointer arrives late, so the level can read high
+but never low. While bit 1 is set the level is free.
 
 The FIFO has four entries of flop storage, written on ``pclk`` and read on
 ``clk``. Each side keeps a binary pointer and a three-bit Gray pointer, both
@@ -1179,5 +1184,7 @@ run passes only with no mismatch and no failed check.
 the invariants above with two pipes and two slots. The RTL asserts in every
 two-bank FIFO that no flit is left over for a second hold register. The
 ``workload`` case gives ``flits_per_cycle``, the host flits per cycle of the
-slowest pipe over 16 whole batches of 256 flits. Each batch costs one more slot
-for its commit, so 256/257 is expected, and the figure must be at least 0.995.
+slowest pipe over 16 whole batches of 256 flits, counted at each pipe's flit
+pins from the barrier token that ends the first batch to the one that ends the
+seventeenth. Each batch costs one more slot for its commit, so 256/257 is
+expected, and the figure must be at least 0.995.

@@ -263,9 +263,9 @@ two flops that clear on the pin and two plain flops behind them. Counted in
 edges of the destination clock, the synchronized reset rises on the second
 edge after the pin falls and falls on the fourth edge after it rises. A pulse
 of any width gives at least two cycles of reset. With ``scan_mode`` high the
-pins act directly. Both clocks must run at their rated periods whenever
-``rst_n`` or ``presetn`` is low and for four cycles of each clock after it
-rises, also when APB is unused.
+pins act directly. In func mode, both clocks must run at their rated periods
+whenever ``rst_n`` or ``presetn`` is low and for four cycles of each clock
+after it rises, also when APB is unused.
 
 The two resets are independent, and either may be asserted alone (the
 *cfgseq block specification*, section Reset of one domain alone). The

@@ -464,9 +464,9 @@ the fourth edge after the pin rises. A pulse of any width, even one that covers
 no edge, gives at least two cycles of reset. In shift mode (``scan_mode`` high)
 the reset pins act directly.
 
-Both clocks must run at their rated periods whenever ``rst_n`` or ``presetn``
-is low and for four cycles of each clock after it rises, also when APB is
-unused.
+In func mode, both clocks must run at their rated periods whenever ``rst_n``
+or ``presetn`` is low and for four cycles of each clock after it rises, also
+when APB is unused.
 
 Core reset
 ~~~~~~~~~~

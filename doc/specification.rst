@@ -86,9 +86,9 @@ Reset of one domain alone
   keep their values.
 - ``presetn`` alone clears the APB registers and both sides of the APB crossing
   FIFO. Flits already in the batch queue stay, and the core keeps running.
-- Both clocks must run at their rated periods whenever ``rst_n`` or ``presetn``
-  is low and for four cycles of each clock after it rises, also when APB is
-  unused.
+- In func mode, both clocks must run at their rated periods whenever ``rst_n``
+  or ``presetn`` is low and for four cycles of each clock after it rises, also
+  when APB is unused.
 - After either reset ends, the merge ignores the APB FIFO for
   ``APB_IGNORE_CYCLES`` (64) ``clk`` cycles, counted from the last cycle in
   which ``core_rst`` or ``apb_rst_c`` was high. The write side of the FIFO
